@@ -7,6 +7,8 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
+    "rtl/tynset_lzc.sv",
+    "rtl/tynset_softmax_term.sv",
     "rtl/tynset_lane.sv",
     "rtl/tynset_reduce.sv",
     "rtl/tynset_scalar.sv",
@@ -20,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tynset_tb",
-    "files": ["tb/tynset_tb.sv"],
+    "files": [
+      "tb/tynset_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=softmax",
@@ -47,9 +71,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tynset_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tynset_func.sdc", "constraints/tynset_shift.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["NOCTUA: A High-Efficiency Reconfigurable NoC-based Transformer Universal Accelerator"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tynset_func.sdc",
+      "constraints/tynset_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "NOCTUA: A High-Efficiency Reconfigurable NoC-based Transformer Universal Accelerator"
+    ]
+  }
 }

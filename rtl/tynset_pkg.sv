@@ -13,6 +13,12 @@ package tynset_pkg;
 
   localparam logic [15:0] BF16_NAN = 16'h7FC0;
 
+  // pipeline latencies in clk cycles, from the input cycle to the output cycle
+  localparam int LANE_STATS_LATENCY = 6;
+  localparam int LANE_OUTPUT_LATENCY = 13;
+  localparam int REDUCE_LATENCY = 5;
+  localparam int SCALAR_LATENCY = 16;
+
   // register addresses
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_MODE = 6'h01;
