@@ -67,7 +67,8 @@
       "+test=reg_reset",
       "+test=regs",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tynset_model.py",

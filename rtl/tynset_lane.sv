@@ -580,7 +580,7 @@ module tynset_lane
   always_ff @(posedge out_clk) begin
     gamma_low8 <= normal_product7[22:0] * gamma_mantissa[7];
     gamma_high8 <= normal_product7[44:23] * gamma_mantissa[7];
-    // a subtracted beta below the product takes its dropped bits as one more unit off
+    // a subtracted beta below the product counts its dropped bits as one more unit off.
     if (beta_zero[7] || beyond7) begin
       beta_term8 <= '0;
       beta_sticky8 <= 1'b0;
@@ -743,7 +743,7 @@ module tynset_lane
   assign out_exponent = out_elem[14:7];
   assign softmax_shift = 5'(out_exponent - 8'd103);
   assign softmax_scaled = 32'({1'b1, out_elem[6:0]}) << softmax_shift;
-  // a correct row never has an output of two or more, so such a tap saturates
+  // a correct row never has an output of two or more, so such a tap saturates.
   always_comb begin
     if (out_exponent < 8'd103) begin
       softmax_tap = 25'd0;

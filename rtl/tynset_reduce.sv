@@ -1,7 +1,7 @@
 module tynset_reduce
   import tynset_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic clk,
   input  logic reset,

@@ -1,5 +1,5 @@
 module tynset_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic reg_clk,
   input  logic reset,

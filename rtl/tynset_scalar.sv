@@ -78,8 +78,8 @@ module tynset_scalar
 
   // n*Q partial products, n*n, |S|, epsilon exponent
   logic [34:0] magnitude1;
-  logic [33:0] length_squares_low1;
-  logic [33:0] length_squares_high1;
+  logic [49:0] length_squares_low1;
+  logic [49:0] length_squares_high1;
   logic [22:0] length_square1;
   logic [7:0] epsilon_mantissa1;
   logic signed [11:0] epsilon_shift1;
@@ -92,14 +92,14 @@ module tynset_scalar
     end else begin
       magnitude1 <= 35'(stats0.sum);
     end
-    length_squares_low1 <= length0 * stats0.squares[21:0];
-    length_squares_high1 <= length0 * stats0.squares[43:22];
+    length_squares_low1 <= length0[5:0] * stats0.squares;
+    length_squares_high1 <= length0[11:6] * stats0.squares;
     length_square1 <= length0 * length0;
     epsilon_mantissa1 <= (epsilon0[14:7] == 8'd0) ? 8'd0 : {1'b1, epsilon0[6:0]};
     epsilon_shift1 <= 12'(epsilon0[14:7]) + 12'sd150 - 12'({stats0.exponent, 1'b0});
   end
 
-  // s*S partial products, n*Q, N
+  // S*S partial products, n*Q, N
   logic [34:0] magnitude2;
   logic [27:0] square_high2;
   logic [27:0] square_cross2;
@@ -113,12 +113,12 @@ module tynset_scalar
     square_high2 <= magnitude1[27:14] * magnitude1[27:14];
     square_cross2 <= magnitude1[27:14] * magnitude1[13:0];
     square_low2 <= magnitude1[13:0] * magnitude1[13:0];
-    length_squares2 <= 56'(length_squares_low1) + {length_squares_high1, 22'd0};
+    length_squares2 <= 56'(length_squares_low1) + {length_squares_high1, 6'd0};
     epsilon_term2 <= length_square1 * epsilon_mantissa1;
     epsilon_shift2 <= epsilon_shift1;
   end
 
-  // d = max(n*Q - S*S, 0), N normalized
+  // D = max(n*Q - S*S, 0), N normalized
   logic signed [56:0] difference;
   assign difference = $signed({1'b0, length_squares2}) - $signed({1'b0, square_high2, 28'd0})
                     - $signed(57'({square_cross2, 15'd0})) - $signed(57'(square_low2));
@@ -152,7 +152,7 @@ module tynset_scalar
     epsilon_shift3 <= epsilon_shift2;
   end
 
-  // d normalized with truncation
+  // D normalized with truncation
   logic [5:0] variance_lead;
   logic [55:0] variance_shifted;
 
@@ -290,7 +290,7 @@ module tynset_scalar
     operand11 <= operand10;
   end
 
-  // newton product partial products
+  // Newton product partial products
   logic [25:0] newton_low12;
   logic [24:0] newton_high12;
 

@@ -350,9 +350,8 @@ module tynset_tb;
                      name, count_mem[0], count_mem[1], count_mem[2], case_rows, case_illegal));
   endtask
 
-  // the rows after one register write, for replay after a reset; an epsilon
-  // segment is ranked by how far its epsilon lies from the default, because a
-  // small change can leave every output as it was
+  // segment for replay after a reset, ranked by how far its epsilon lies from
+  // the default because a small change can leave every output as it was
   task automatic find_segment(input int kind, output int first, output int last, output config_t state);
     int best;
     first = -1;
@@ -932,9 +931,8 @@ module tynset_tb;
     end
   endtask
 
-  // plays stimulus words first..last-1; with_params replays the parameter
-  // rows before first ahead of the first layer-norm row; at_edge means the
-  // caller has just seen a clk edge
+  // with_params replays the parameter rows that precede first ahead of the
+  // first layer-norm row, because gamma and beta are undefined after a reset
   task automatic play(input int first, input int last, input bit with_params, input bit at_edge);
     bit aborted;
     bit synced;
