@@ -339,6 +339,26 @@ def layernorm_case(case):
     case.write(ADDR_EPSILON, DEFAULT_EPSILON)
     case.row(LAYERNORM, case.normal(2048, -2.0, 0.25), fault=False)
 
+    # sums that cancel down to their guard bits
+    for small in (0x3B00, 0x3A80, 0x3BC0, 0xBB40):
+        case.row(LAYERNORM, [0x3F80, 0xBF80, small], fault=False)
+    case.row(LAYERNORM, [0x4000, 0xC000, 0x3F80, 0xBF80, 0x3C00, 0x3B20, 0x3A90], fault=False)
+
+    # subnormal beta over a product near the smallest normal
+    case.row(GAMMA, [0x0080] * 8)
+    case.row(BETA, [0x007F, 0x0001, 0x0040, 0x807F, 0x007F, 0x0000, 0x0041, 0x807F])
+    row = case.row(LAYERNORM, [0x3F80, 0xBF80, 0x3F80, 0xBF80, 0x4000, 0xC000, 0x3F00, 0xBF00])
+    assert any(bits & 0x7F80 for bits in row["result"]["outputs"])
+
+    # epsilon above the variance, with its low fraction bits in use
+    case.row(GAMMA, [0x3F80] * 16)
+    case.row(BETA, [0x0000] * 16)
+    values = case.normal(16, 0.0, 1e-2)
+    for epsilon in (0x3F82, 0x3F81, 0x3F84):
+        case.write(ADDR_EPSILON, epsilon)
+        case.row(LAYERNORM, values, fault=False)
+    case.write(ADDR_EPSILON, DEFAULT_EPSILON)
+
 
 def params_case(case):
     case.load_parameters()
@@ -369,6 +389,13 @@ def params_case(case):
     assert row["result"]["outputs"][1:8] == case.model.beta[1:8]
     case.row(BETA, case.nonzero_normal(13, 0.0, 1.0))
     case.row(LAYERNORM, case.normal(16, 0.0, 1.0))
+
+    # parameter rows right behind a softmax row still in pass two
+    case.row(SOFTMAX, case.normal(2048, 0.0, 2.0), fault=False)
+    case.row(GAMMA, case.nonzero_normal(2048, 0.5, 0.2))
+    case.row(SOFTMAX, case.normal(2048, 0.0, 2.0), fault=False)
+    case.row(BETA, case.nonzero_normal(2048, 1.0, 0.5))
+    case.row(LAYERNORM, case.normal(2048, 0.0, 1.0), fault=False)
 
 
 def illegal_case(case):

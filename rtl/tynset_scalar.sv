@@ -208,20 +208,21 @@ module tynset_scalar
   end
 
   // truncating add
-  logic [16:0] total;
-  assign total = 17'((33'(large5) + 33'(small5 >> gap5)) >> 16);
-
-  logic [15:0] top6;
-  logic signed [11:0] exponent6;
+  logic [16:0] total6;
+  logic signed [11:0] large_exponent6;
 
   always_ff @(posedge unit_clk) begin
-    top6 <= total[16] ? total[16:1] : total[15:0];
-    exponent6 <= total[16] ? (large_exponent5 + 12'sd1) : large_exponent5;
+    total6 <= 17'((33'(large5) + 33'(small5 >> gap5)) >> 16);
+    large_exponent6 <= large_exponent5;
   end
 
-  // seed tables
+  // carry renormalized, seed tables
+  logic [15:0] top;
+  logic signed [11:0] exponent;
   logic parity;
-  assign parity = exponent6[0];
+  assign top = total6[16] ? total6[16:1] : total6[15:0];
+  assign exponent = total6[16] ? (large_exponent6 + 12'sd1) : large_exponent6;
+  assign parity = total6[16] ^ large_exponent6[0];
 
   logic [15:0] top7;
   logic parity7;
@@ -231,12 +232,12 @@ module tynset_scalar
   logic signed [11:0] root_exponent [LAST:7];
 
   always_ff @(posedge unit_clk) begin
-    top7 <= top6;
+    top7 <= top;
     parity7 <= parity;
-    seed_base7 <= carry[6].layernorm ? rsqrt_base(parity, top6[14:11]) : recip_base(top6[14:11]);
-    seed_slope7 <= carry[6].layernorm ? rsqrt_slope(parity, top6[14:11]) : recip_slope(top6[14:11]);
-    seed_offset7 <= top6[10:0];
-    root_exponent[7] <= exponent6;
+    seed_base7 <= carry[6].layernorm ? rsqrt_base(parity, top[14:11]) : recip_base(top[14:11]);
+    seed_slope7 <= carry[6].layernorm ? rsqrt_slope(parity, top[14:11]) : recip_slope(top[14:11]);
+    seed_offset7 <= top[10:0];
+    root_exponent[7] <= exponent;
     for (int stage = 8; stage <= LAST; stage++) begin
       root_exponent[stage] <= root_exponent[stage-1];
     end
