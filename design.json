@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tynset_func.sdc",
-      "constraints/tynset_shift.sdc"
+      "constraints/tynset_func.sdc"
     ]
   },
   "goal": {

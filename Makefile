@@ -1,0 +1,47 @@
+SIGNOFF_CONFIG := signoff/tynset.toml
+JOBS ?= 8
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile
+
+.PHONY: vectors vectors-check bench function place early floorplan-check \
+	ci-tools ci-function ci-place ci-early ci-floorplan clean
+
+# test vectors
+vectors:
+	python3 model/gen_cases.py tests/cases
+
+vectors-check:
+	rm -rf build/vectors
+	python3 model/gen_cases.py build/vectors > /dev/null
+	diff -r -x '*.tcl' tests/cases build/vectors
+
+# function sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# flow to global placement
+place:
+	$(FLOW) global_place
+	$(FLOW) ci_check
+
+early:
+	$(FLOW) early
+
+floorplan-check:
+	$(FLOW) check_floorplan
+
+# continuous integration
+ci-tools:
+	@for tool in signoff yosys openroad verilator python3 tclsh; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+ci-function: function
+ci-place: place
+ci-early: early
+ci-floorplan: floorplan-check
+
+clean:
+	rm -rf build/flow build/signoff build/vectors

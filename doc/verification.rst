@@ -1,0 +1,131 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model,
+``model/tynset_model.py``, written from the specification. The model's
+generator, ``model/gen_cases.py``, writes the test vectors in
+``tests/cases/`` with fixed seeds, and the self-checking testbench,
+``tb/tynset_tb.sv``, drives them through the ports. The testbench was
+written from the specification and the interface, without reference to the
+RTL. Sign-off runs it under Verilator (``signoff run signoff/tynset.toml
+--only bench``), and CI also runs coverage and mutants on it.
+
+Vectors
+-------
+
+Each case has four files: the stimulus (input beats, register writes,
+register reads with their expected value, and drain points), the expected
+output beats with ``out_last``, the expected reported verdicts, and the
+expected counters. ``make vectors`` writes them again, and
+``make vectors-check`` fails if the committed files differ from a fresh
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``softmax``
+     - lengths 1 to 2,048, moderate and huge ranges, equal rows, zero and
+       subnormal inputs, infinities and NaN, one dominant element over 2,047
+       small ones
+   * - ``layernorm``
+     - lengths 1 to 2,048, equal rows at 7, 768 and 2,048, wide exponent
+       spread, zero rows, infinities and NaN in rows, gamma and beta, special
+       epsilons, sums that cancel to their guard bits, subnormal beta over a
+       product near the smallest normal
+   * - ``params``
+     - a gamma row of 1,001 then a row of 1,008, parameter rows between
+       layer-normalization rows and right behind a softmax row
+   * - ``illegal``
+     - reserved operations, length 0, 2,049, 2,100 and 65,535 between good
+       rows
+   * - ``mixed``
+     - alternating softmax and layer-normalization rows, tolerances of zero,
+       checker enable and fault reporting switched
+   * - ``config``
+     - register writes with rows in flight, a header right after a write,
+       register reads, writes to read-only and unmapped addresses
+   * - ``short_rows``
+     - 40 rows of one to eight elements
+   * - ``three_rows``
+     - a 2,048-element row followed by two 8-element rows of very different
+       statistics
+   * - ``workload``
+     - ten back-to-back 2,048-element softmax rows and four
+       layer-normalization rows
+
+Testbench runs
+--------------
+
+Every run checks each output beat, each verdict and its timing, and the
+counters at the end. In every run the testbench also asserts that no
+handshake completes while its domain is in reset, that no ``out_valid`` or
+``fault_valid`` appears between reset and the first row, that ``out_data``
+and ``out_last`` hold while stalled, and that ``scan_out`` stays low. A
+watchdog ends a run that stops making progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``softmax``
+     - the softmax case
+   * - ``layernorm``
+     - the layer-normalization case
+   * - ``params``
+     - the parameter case, then the three-rows case after a reset
+   * - ``illegal``
+     - illegal headers and ``ILLEGAL_COUNT``
+   * - ``mixed``
+     - back-to-back rows of both modes, expected faults
+   * - ``config``
+     - configuration taken at the header
+   * - ``stalls``
+     - random ``in_valid`` gaps and ``out_ready`` stalls, and one-beat rows
+       held behind a long stall until 17 or more are checked
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic after an odd and an even number of
+       writes, with a status read in flight, and a beat offered in the first
+       cycle after the reset
+   * - ``reg_reset``
+     - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle
+       after it, and both resets low with ``rst_n`` released first
+   * - ``regs``
+     - register map, reset values, back-to-back accesses
+   * - ``workload``
+     - full-rate rows, ``FIGURE row_cycles``, ``FIGURE lanes`` and
+       ``FIGURE verdict_cycles``
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The
+mutants that survive the testbench, and the reason that no test reaches
+them, are listed here. The list is from the mutant run of commit
+``e9e8c85``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``u_core_link.stat_data`` bit 18 of a 32-bit counter stuck at 0
+     - the counter would need 2^18 rows, far beyond a short run
+   * - enable of the checker's clock gate stuck at 1
+     - the gate only saves power, and the registers behind it behave the
+       same with it open
+   * - ``u_scalar.magnitude2[6]`` stuck at 0
+     - a softmax sum is at least 2^22, so its normalized significand never
+       takes bits below 7, and the layer-normalization path takes its
+       square from the stage before
+   * - ``stats_valid`` of lane 1 inverted
+     - the reduction takes the valid bit of lane 0 alone, because all lanes
+       end a row in the same cycle
+   * - gamma and beta read for softmax rows in pass two
+     - a parameter write always wins the macro's port, and the read data of
+       a softmax row is never used
+
+These were judged by reading the RTL, and no proof was completed for them
+within sign-off's time limit.

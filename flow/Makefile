@@ -1,0 +1,74 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(PROJECT_ROOT)/build
+WORK_HOME ?= $(BUILD)/flow
+KIT := $(BUILD)/kit/asap7
+RESULTS = $(WORK_HOME)/results/asap7/tynset/base
+LOGS = $(WORK_HOME)/logs/asap7/tynset/base
+SIGNOFF_CONFIG ?= signoff/tynset.toml
+OPENROAD = openroad -exit -no_init -threads 8
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME)
+SELF = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile
+
+.PHONY: kit synth floorplan global_place place ci ci_check check_floorplan early \
+	report_paths test_checks clean
+
+# kit copy with the manufacturability rules
+kit: $(KIT)/config.mk
+
+$(KIT)/config.mk: $(PROJECT_ROOT)/flow/kit.tcl
+	tclsh $< $(FLOW_HOME)/platforms/asap7 $(KIT)
+
+# stages
+synth: kit
+	$(ORFS) synth
+
+floorplan: kit
+	$(ORFS) floorplan
+
+global_place: kit
+	$(ORFS) 3_3_place_gp
+
+place: kit
+	$(ORFS) place
+
+# CI, through global placement
+ci:
+	$(SELF) global_place
+	$(SELF) ci_check
+	$(SELF) check_floorplan
+	$(SELF) early
+
+ci_check:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci.tcl RUN_LOG_NAME_STEM=ci
+
+check_floorplan:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(WORK_HOME)/early
+
+report_paths:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths
+
+# Both checks must fail on damaged copies of the placed database.
+test_checks:
+	SOURCE_DB=$(RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(WORK_HOME)/floorplan_damaged.odb \
+	  $(OPENROAD) $(PROJECT_ROOT)/tests/cases/damage_floorplan.tcl
+	! CHECK_DB=$(WORK_HOME)/floorplan_damaged.odb $(ORFS) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_damaged
+	grep -q "^FAIL macro orientation" $(LOGS)/check_floorplan_damaged.log
+	grep -q "^FAIL pin sides" $(LOGS)/check_floorplan_damaged.log
+	SOURCE_DB=$(RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(WORK_HOME)/ci_damaged.odb \
+	  SOURCE_SDC=$(PROJECT_ROOT)/constraints/tynset_flow.sdc DAMAGED_SDC=$(WORK_HOME)/ci_damaged.sdc \
+	  $(OPENROAD) $(PROJECT_ROOT)/tests/cases/damage_ci.tcl
+	! CI_DB=$(WORK_HOME)/ci_damaged.odb $(ORFS) run SDC_FILE=$(WORK_HOME)/ci_damaged.sdc \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci.tcl RUN_LOG_NAME_STEM=ci_damaged
+	grep -q "^FAIL constraints match" $(LOGS)/ci_damaged.log
+	grep -q "^FAIL every endpoint constrained" $(LOGS)/ci_damaged.log
+	grep -q "^FAIL macros legal" $(LOGS)/ci_damaged.log
+	grep -q "^FAIL supplies connected" $(LOGS)/ci_damaged.log
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,71 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = tynset
+export DESIGN_NICKNAME = tynset
+export DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON)))
+endif
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tynset_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# kit
+# A run-time copy of the kit with the manufacturability rules applied
+# (flow/kit.tcl). The installed kit is never used directly.
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/kit/asap7
+export NUM_CORES = 8
+
+# reports
+# Each stage's metrics report costs about half a minute, and
+# flow/report_paths.tcl reports the placed timing instead.
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+# LVT comes first, so flops, ties, taps and hold buffers are LVT. RVT is
+# loaded only for the port driver that the constraints name (the kit copy
+# bars its cells). ABC's area script maps in a third of the time of the
+# speed script at this size, for 2% more area.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export POST_SYNTH_TCL = $(FLOW_DIR)/scan.tcl
+
+# floorplan
+# Sizing before placement is skipped. Placement repairs and sizes the
+# design anyway, and without wires the sizing had little to go on.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# Global placement is timing-driven with one reweighting round, at 30%
+# overflow. At some 145,000 cells the routability-driven mode and a second
+# round took it from 7 to 14.5 minutes, so routability is judged at global
+# routing instead.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 30
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
+# The detailed placement optimizer broke the padding rule on one cell of
+# 144,000, and the legal placement was then refused, so it is left out.
+export ENABLE_DPO = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl

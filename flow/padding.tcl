@@ -1,0 +1,2 @@
+# padding
+source $::env(PLATFORM_DIR)/openRoad/padding.tcl
