@@ -86,6 +86,10 @@ module tynset_ingress #(
   logic header_row;
   logic header_param;
   logic header_illegal;
+  logic header_decoded;
+  logic decoded_row;
+  logic decoded_param;
+  logic decoded_illegal;
   logic header_accept;
 
   // hold
@@ -156,13 +160,30 @@ module tynset_ingress #(
   assign header_row = length_legal & ((header_op == OP_SOFTMAX) | (header_op == OP_LAYERNORM));
   assign header_param = length_legal & ((header_op == OP_GAMMA) | (header_op == OP_BETA));
   assign header_illegal = ~header_row & ~header_param;
-  assign header_accept = beat_valid & beat_header
-                       & (header_illegal | (header_row & row_ready) | (header_param & param_ready));
 
-  assign row_accept = header_accept & header_row;
+  // A header spends one cycle in the west register being decoded, so the load enable of the
+  // west register's data flops never waits for the length compare.
+  always_ff @(posedge clk) begin
+    decoded_row <= header_row;
+    decoded_param <= header_param;
+    decoded_illegal <= header_illegal;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_decoded <= 1'b0;
+    end else begin
+      header_decoded <= beat_valid & beat_header & ~beat_leave;
+    end
+  end
+
+  assign header_accept = beat_valid & beat_header & header_decoded
+                       & (decoded_illegal | (decoded_row & row_ready) | (decoded_param & param_ready));
+
+  assign row_accept = header_accept & decoded_row;
   assign row_layernorm = header_op == OP_LAYERNORM;
   assign row_length = header_length[11:0];
-  assign illegal_pulse = header_accept & header_illegal;
+  assign illegal_pulse = header_accept & decoded_illegal;
 
   // hold occupancy
   assign oldest = hold_head;
@@ -281,8 +302,8 @@ module tynset_ingress #(
     end else begin
       beats_expected <= beats_expected_next;
       if (header_accept) begin
-        row_discard <= header_illegal;
-        row_param <= header_param;
+        row_discard <= decoded_illegal;
+        row_param <= decoded_param;
         row_beat <= '0;
       end else if (beat_push) begin
         row_beat <= row_beat + 8'd1;
@@ -380,7 +401,7 @@ module tynset_ingress #(
   // and a header only while enabled
   assign beat_valid_next = transfer | beat_hold;
   assign beat_header_next = transfer ? (beats_expected == 14'd0) : beat_header;
-  assign row_discard_next = header_accept ? header_illegal : row_discard;
+  assign row_discard_next = header_accept ? decoded_illegal : row_discard;
   assign room_next = ~beat_valid_next | (~beat_header_next & (row_discard_next | ~hold_used_next[1]));
 
   always_ff @(posedge clk) begin
