@@ -44,14 +44,17 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # register port to core
 # No chain crosses a domain, so the two tester clocks only meet on the
 # handshakes, whose data is held from request to acknowledge. One period of
-# the functional core clock bounds them as in functional mode.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# the functional core clock bounds them as in functional mode. The bound
+# starts at registers, because with the synchronizers bypassed each reset pin
+# reaches the other domain's copy of that reset as a plain tester input and
+# keeps its 4 ns budget.
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 
 # core to register port
 # The same holds for status and counters crossing back.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -52,6 +52,12 @@ early:
 report_paths:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=report_paths
 
+report_placed:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed_$(notdir $(basename $(MODE_SDC)))
+
+picture:
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl
+
 # Both checks must fail on damaged copies of the placed database.
 test_checks:
 	SOURCE_DB=$(RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(WORK_HOME)/floorplan_damaged.odb \

@@ -55,7 +55,7 @@ proc distribute {net loads group level} {
   set outputs {}
   for {set first 0} {$first < [llength $loads]} {incr first $group} {
     set index [llength $outputs]
-    set cell [odb::dbInst_create $block $inverter scan_enable_${level}_$index]
+    set cell [odb::dbInst_create $block $inverter scan_enable_${level}_inverter_$index]
     set output [odb::dbNet_create $block scan_enable_${level}_$index]
     foreach iterm [lrange $loads $first [expr {$first + $group - 1}]] {
       $iterm disconnect

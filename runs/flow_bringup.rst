@@ -4,8 +4,8 @@ Flow bring-up through global placement
 The block was taken from RTL to a globally placed database with the CI part
 of the flow (``make -f flow/Makefile ci``), first on the full RTL at
 LANES = 4 and then on the RTL at LANES = 2 of commit e9e8c85. Every run used
-8 threads (NUM_CORES = 8) on one machine shared with bench builds, so the
-times below vary by about 10%.
+8 threads (NUM_CORES = 8) on one machine that bench builds also used, so
+the times below vary by about 10%.
 
 Results
 -------
@@ -176,7 +176,9 @@ CI time
      - 1,079 s (18.0 min)
      - 744 s (12.4 min)
 
-At LANES = 2, synthesis and placement took 9.2 minutes. Both early sign-off
+At LANES = 2, synthesis and placement took 9.2 minutes. The last
+``make -f flow/Makefile ci`` from an empty build folder took 14 minutes 13
+seconds and passed, while bench runs used the machine too. Both early sign-off
 runs gave SIGNOFF PARTIAL with lock, placement, constrained, exceptions and
 sdc passed (51,950 timed endpoints, 16 exceptions and a longest bound of
 1.111 ns at LANES = 2).
@@ -214,10 +216,47 @@ the sequencer and 2 in the core link. The placed timing may miss by at most
 55 ps, so these paths need about 20 ps, for example from a register between
 the header decode and the row configuration.
 
-At LANES = 4 every endpoint met setup. The nearest were out_ready to the
-egress output buffer count (+79.7 ps, 13 cells) and the ingress header beat
-to the row queue and the illegal-header counter (+84 to +88 ps, 23 to 27
-cells).
+Commit 4c21637 then decodes a header for one cycle before accepting it.
+With it, global placement (95,070 cells, 52.11% utilization) met setup at
+every endpoint, WNS +99.0 ps and TNS 0 ps, and the nearest paths run from
+out_ready to the egress output register (+99.0 ps, 10 cells) and to its
+buffer count (+103.8 ps, 13 cells). Hold stood at +9.0 ps.
+
+At LANES = 4 every endpoint met setup as well. The nearest were out_ready to
+the egress output buffer count (+79.7 ps, 13 cells) and the ingress header
+beat to the row queue and the illegal-header counter (+84 to +88 ps, 23 to
+27 cells).
+
+Placement of the units
+----------------------
+
+No placement guidance was given. At LANES = 2 the placer put the ingress at
+mid-height (median register at y = 184 um of 379), the egress and the
+reduction north of it (251 and 283 um), the sequencer, scalar unit and
+checker south of it (109, 86 and 49 um), lane 0 at mid-height and lane 1 in
+the north (180 and 317 um), and the register port and core link in the south
+band. The worst endpoint in each lane met setup by 117 ps or more, in the
+reduction by 150 ps and in the scalar unit by 217 ps, so a region fence
+for the hub would not pay yet. The misses lie inside the ingress.
+
+``make -f flow/Makefile place`` then repaired and legalized the design in
+1:57 (resize 1:13, detailed placement 0:35) with no placement violation,
+and the floorplan check passed on the legal rows, padding included.
+
+Scan pins and the structure check
+---------------------------------
+
+Until the chains are stitched, flow/scan.tcl connects each scan flop's SI to
+the flop's own D net, so that no scan pin is open. signoff's structure check
+(``--only structure``) on the detail-placed database at commit 4c21637
+passed latch, loop, undriven and drivers with that netlist, and failed two
+items that do not come from the flow::
+
+    fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[24], reg_wdata[25], reg_wdata[26], reg_wdata[27], reg_wdata[28] and 11 more
+
+scan_out is tied low in the RTL and scan_in drives nothing until the chains
+are stitched, and the register port leaves reg_wdata[31:24] unread.
 
 Not checked yet
 ---------------
