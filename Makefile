@@ -21,6 +21,15 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
+# four-state simulation after reset
+.PHONY: fourstate fourstate-selftest
+
+fourstate:
+	bash tests/fourstate/run.sh clean
+
+fourstate-selftest:
+	bash tests/fourstate/run.sh broken
+
 # flow to global placement
 place:
 	$(FLOW) global_place

@@ -248,7 +248,7 @@ Registers
      - RO
      - 0x1
      - ``[0]`` core in reset, ``[1]`` rows in flight, ``[2]`` configuration
-       transfer pending
+       transfer pending or requested by the core
    * - 0x09
      - ROW_COUNT
      - RO
@@ -279,7 +279,12 @@ counters zero.
 A write to MODE, EPSILON or a tolerance updates the register and requests a
 configuration transfer, and ``reg_ack`` follows only once the core has
 applied the new values. Every header accepted after the edge of the write's
-transfer therefore uses them. A header accepted while the write is pending
+transfer therefore uses them. While the register side sees the core in
+reset, such a write is acknowledged at once, because the core takes the
+register values by its own transfer as it leaves reset, before it accepts a
+header. A header's configuration is the one in force at the edge at which
+the header transfers on the input stream, even if the header then waits in
+the block. A header accepted while the write is pending
 (``reg_req`` high, before ``reg_ack``) may use either the old or the new
 values, and the order is free.
 

@@ -98,6 +98,21 @@ watchdog ends a run that stops making progress.
      - full-rate rows, ``FIGURE row_cycles``, ``FIGURE lanes`` and
        ``FIGURE verdict_cycles``
 
+Four-state simulation
+---------------------
+
+``make fourstate`` runs ``tests/fourstate/tynset_fourstate_tb.sv`` in
+Icarus Verilog, where every register starts at X. Both resets are held low
+with the clocks running, released, and the block then idles for 400 ``clk``
+cycles. From ten cycles of each clock after its reset ends, ``in_ready``,
+``out_valid``, ``out_last``, ``fault_valid``, ``fault_error``, ``reg_ack``
+and ``scan_out`` must never be X or Z, and ``in_ready`` must rise once the
+configuration transfer completes. ``make fourstate-selftest`` removes the
+reset of the ``out_valid`` register in a copy of the RTL and succeeds only
+if the simulation then fails. Icarus takes an X condition in ``if`` or
+``case`` as false, so a pass does not rule out every unknown state, and the
+data outputs (``out_data``, ``reg_rdata``) are not checked.
+
 Mutants
 -------
 

@@ -91,7 +91,7 @@ module tynset #(
   logic [LANES-1:0] p1_elem_valid;
   logic [15:0] p1_elem [LANES];
   logic lane_stats_valid [LANES];
-  lane_stats_t lane_stats [LANES];
+  lane_stats_t [LANES-1:0] lane_stats;
   logic reduced_valid;
   lane_stats_t reduced_stats;
   logic scalar_layernorm;
@@ -116,7 +116,7 @@ module tynset #(
   logic lane_out_last [LANES];
   logic [15:0] lane_out_elem [LANES];
   logic lane_check_valid [LANES];
-  lane_check_t lane_check [LANES];
+  lane_check_t [LANES-1:0] lane_check;
 
   // egress and checker
   logic credit_available;

@@ -5,7 +5,7 @@ module tynset_checker #(
   input  logic reset,
   input  logic scan_en,
   input  logic check_valid [LANES],
-  input  tynset_pkg::lane_check_t check [LANES],
+  input  tynset_pkg::lane_check_t [LANES-1:0] check,
   input  logic check_row_valid,
   input  tynset_pkg::row_check_t row_check,
   input  logic last_beat_sent,
@@ -41,6 +41,8 @@ module tynset_checker #(
   logic gated_clk;
   logic gate_enable;
 
+  logic [23:0] row_tolerance;
+
   logic entry1_valid;
   logic entry1_layernorm;
   logic entry1_checked;
@@ -70,7 +72,7 @@ module tynset_checker #(
   logic signed [SUM_WIDTH-1:0] node_sum [NODES];
   logic level_valid [1:LEVELS];
   logic level_nan [1:LEVELS];
-  row_entry_t level_row [1:LEVELS];
+  row_entry_t [LEVELS:1] level_row;
 
   logic signed [SUM_WIDTH-1:0] total;
   logic signed [SUM_WIDTH-1:0] limit;
@@ -131,14 +133,17 @@ module tynset_checker #(
     end
   end
 
+  // tolerance copied out of the struct, because Icarus can't take a variable part-select of a member
+  assign row_tolerance = row_check.tolerance;
+
   always_ff @(posedge gated_clk) begin
     entry1_layernorm <= row_check.layernorm;
     entry1_checked <= row_check.check_enable;
     entry1_report <= row_check.check_enable & row_check.fault_report;
     entry1_tolerance <= row_check.tolerance;
     for (int part = 0; part < 3; part++) begin
-      entry1_product_low[part] <= row_check.tolerance[8*part +: 8] * row_check.length[7:0];
-      entry1_product_high[part] <= row_check.tolerance[8*part +: 8] * row_check.length[11:8];
+      entry1_product_low[part] <= row_tolerance[8*part +: 8] * row_check.length[7:0];
+      entry1_product_high[part] <= row_tolerance[8*part +: 8] * row_check.length[11:8];
     end
 
     entry2_layernorm <= entry1_layernorm;

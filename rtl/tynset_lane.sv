@@ -253,7 +253,7 @@ module tynset_lane
   assign stats.squares = layernorm_taken ? running_squares : '0;
 
   // scalar sets
-  scalar_set_t set_bank [2];
+  scalar_set_t [1:0] set_bank;
 
   always_ff @(posedge clk) begin
     if (set_valid && !set_tag) begin

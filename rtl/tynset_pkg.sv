@@ -80,14 +80,7 @@ package tynset_pkg;
     logic [23:0] layernorm_tol;
   } core_config_t;
 
-  localparam core_config_t CONFIG_RESET = '{
-    enable: 1'b1,
-    check_enable: 1'b1,
-    fault_report: 1'b1,
-    epsilon: 16'h3728,
-    softmax_tol: 24'h040000,
-    layernorm_tol: 24'h000100
-  };
+  localparam core_config_t CONFIG_RESET = {1'b1, 1'b1, 1'b1, 16'h3728, 24'h040000, 24'h000100};
 
   // status sampled in the core for the register side
   typedef struct packed {

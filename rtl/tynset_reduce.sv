@@ -6,7 +6,7 @@ module tynset_reduce
   input  logic clk,
   input  logic reset,
   input  logic in_valid,
-  input  lane_stats_t in_stats [LANES],
+  input  lane_stats_t [LANES-1:0] in_stats,
   output logic out_valid,
   output lane_stats_t out_stats
 );
@@ -52,18 +52,16 @@ module tynset_reduce
     return joined;
   endfunction
 
-  function automatic step_t join_step(input logic left_empty, input logic right_empty,
-                                      input logic signed [16:0] left_max, input logic signed [16:0] right_max,
-                                      input logic [7:0] left_exponent, input logic [7:0] right_exponent);
+  function automatic step_t join_step(input head_t left, input head_t right);
     step_t shift;
     logic signed [17:0] max_rise;
     logic signed [17:0] exponent_rise;
-    max_rise = 18'(right_max) - 18'(left_max);
-    exponent_rise = 18'(right_exponent) - 18'(left_exponent);
-    if (left_empty) begin
+    max_rise = 18'(right.max) - 18'(left.max);
+    exponent_rise = 18'(right.exponent) - 18'(left.exponent);
+    if (left.empty) begin
       shift.left = 6'd63;
       shift.right = 6'd0;
-    end else if (right_empty) begin
+    end else if (right.empty) begin
       shift.left = 6'd0;
       shift.right = 6'd63;
     end else begin
@@ -102,10 +100,10 @@ module tynset_reduce
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head[0][lane] <= '{nan: in_stats[lane].nan, empty: in_stats[lane].empty, max: in_stats[lane].max,
-                         exponent: in_stats[lane].exponent};
-      body_input[lane] <= '{sum: $signed({1'b0, in_stats[lane].exp_sum}) | 36'(in_stats[lane].sum),
-                            squares: in_stats[lane].squares};
+      head[0][lane] <= {in_stats[lane].nan, in_stats[lane].empty, in_stats[lane].max,
+                        in_stats[lane].exponent};
+      body_input[lane] <= {$signed({1'b0, in_stats[lane].exp_sum}) | 36'(in_stats[lane].sum),
+                           in_stats[lane].squares};
       body[0][lane] <= body_input[lane];
       step[0][lane] <= '0;
     end
@@ -113,9 +111,7 @@ module tynset_reduce
       for (int node = 0; node < LANES; node++) begin
         if (node < (LANES >> level)) begin
           head[level][node] <= join_head(head[level-1][2*node], head[level-1][2*node+1]);
-          step[level][node] <= join_step(head[level-1][2*node].empty, head[level-1][2*node+1].empty,
-                                         head[level-1][2*node].max, head[level-1][2*node+1].max,
-                                         head[level-1][2*node].exponent, head[level-1][2*node+1].exponent);
+          step[level][node] <= join_step(head[level-1][2*node], head[level-1][2*node+1]);
           body[level][node] <= join_body(body[level-1][2*node], body[level-1][2*node+1], step[level][node]);
         end else begin
           head[level][node] <= '0;
@@ -170,8 +166,7 @@ module tynset_reduce
   end
 
   assign out_valid = joined_valid;
-  assign out_stats = '{nan: joined_head.nan, empty: joined_head.empty, max: joined_head.max,
-                       exp_sum: unsigned'(joined_body.sum[34:0]), exponent: joined_head.exponent,
-                       sum: joined_body.sum[28:0], squares: joined_body.squares};
+  assign out_stats = {joined_head.nan, joined_head.empty, joined_head.max, unsigned'(joined_body.sum[34:0]),
+                      joined_head.exponent, joined_body.sum[28:0], joined_body.squares};
 
 endmodule

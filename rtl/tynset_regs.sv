@@ -40,6 +40,7 @@ module tynset_regs #(
   logic [31:0] wdata_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  core_config_t reset_config;
   logic [2:0] mode_q;
   logic [15:0] epsilon_q;
   logic [23:0] softmax_tol_q;
@@ -173,12 +174,15 @@ module tynset_regs #(
   assign config_write = start_access & write_q & config_address;
 
   // configuration registers
+  // Icarus can't select a member of a parameter, so the reset values are read through a net
+  assign reset_config = CONFIG_RESET;
+
   always_ff @(posedge reg_clk) begin
     if (reset) begin
-      mode_q <= {CONFIG_RESET.fault_report, CONFIG_RESET.check_enable, CONFIG_RESET.enable};
-      epsilon_q <= CONFIG_RESET.epsilon;
-      softmax_tol_q <= CONFIG_RESET.softmax_tol;
-      layernorm_tol_q <= CONFIG_RESET.layernorm_tol;
+      mode_q <= {reset_config.fault_report, reset_config.check_enable, reset_config.enable};
+      epsilon_q <= reset_config.epsilon;
+      softmax_tol_q <= reset_config.softmax_tol;
+      layernorm_tol_q <= reset_config.layernorm_tol;
     end else if (config_write) begin
       case (address_q)
         ADDR_MODE: mode_q <= wdata_q[2:0];

@@ -65,7 +65,7 @@ module tynset_scalar
     logic [48:0] value;
   } carry_t;
 
-  carry_t carry [LAST:1];
+  carry_t [LAST:1] carry;
 
   always_ff @(posedge unit_clk) begin
     carry[1].layernorm <= layernorm0;

@@ -37,10 +37,37 @@ rule takes the lane count whose placed count lies nearest 48,000, which is
 synthesized count at ``LANES = 2`` lies close to that. The miss against the
 requirements' 48,000 is listed in ``signoff/pending``.
 
-The block is three times the planned size mainly because the arithmetic is
-exact: every lane carries a 30 x 17 and a 16 x 17 multiply, the exact
-multiply-add with gamma and beta over a 54-bit product, and two conversion
-multiplies, each pipelined for 1.111 ns, and the scalar unit forms
-``n*Q - S^2`` exactly from 12 x 44 and 29 x 29 products.
+Standalone synthesis of the datapath modules with the same cell mapping
+and OpenROAD repair gave about 20,100 cells for one lane (5,400 in pass one
+and 15,400 in pass two with its scalar sets), 19,800 for the scalar unit and
+3,900 for the reduction at ``LANES = 2``, so the two lanes, the scalar unit
+and the reduction make up about 64,000 of the block's cells. Pass two of a
+lane carries the exact multiply-add with gamma and beta over a 54-bit
+product and a 30 x 17 multiply, and the scalar unit forms ``n*Q - S^2``
+exactly from 12 x 44 and 29 x 29 products, each split into pipeline stages
+for 1.111 ns. The scalar unit accepts a row every cycle, although rows reach
+it at least two cycles apart, so sharing its multipliers over two cycles
+would save about half of it. That change is not made.
 
 At ``LANES = 2`` a 2,048-element row leaves every 1,024 cycles.
+
+Counts as placed
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Run
+     - Cells as placed (taps, fill and macros aside)
+   * - 4
+     - bring-up, global placement (``flow_bringup.rst``)
+     - 144,274
+   * - 2
+     - run1, detailed placement (``placed_lanes2.rst``)
+     - 95,073
+
+Placement and repair changed the count little, because the flow's synthesis
+already holds the scan swap and the scan-enable tree, and hold repair waits
+for the clock tree. Hold buffers at the 592 macro inputs and on the shift
+paths will add to the count after the clock tree.

@@ -73,12 +73,14 @@ The test command is
 
     bash .ci/run
 
-which checks the tools, regenerates the vectors and compares them, runs
+which checks the tools, regenerates the vectors and compares them, runs the
+four-state Icarus simulation after reset and its self-test, runs
 `signoff run signoff/tynset.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through global placement with its own checks, runs
 `signoff run --early` on the placed database, and runs the floorplan check.
 
 Other targets: `make bench` (testbench under sign-off), `make vectors`,
+`make fourstate`,
 `make -f flow/Makefile place` (through detailed placement) and
 `make -f flow/Makefile test_checks` (the flow's checks on damaged
 databases).
