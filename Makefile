@@ -43,7 +43,7 @@ floorplan-check:
 
 # continuous integration
 ci-tools:
-	@for tool in signoff yosys openroad verilator python3 tclsh; do \
+	@for tool in signoff yosys openroad verilator iverilog python3 tclsh; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
