@@ -30,6 +30,19 @@ fourstate:
 fourstate-selftest:
 	bash tests/fourstate/run.sh broken
 
+# scan shift on the stitched netlist
+# The newest placed database of the flow is taken unless SCAN_DB names one.
+.PHONY: scan-sim scan-selftest
+
+PLACED = build/flow/results/asap7/tynset/base
+SCAN_DB ?= $(firstword $(shell ls -t $(PLACED)/3_place.odb $(PLACED)/3_3_place_gp.odb 2> /dev/null))
+
+scan-sim:
+	SCAN_DB=$(SCAN_DB) bash tests/scan/run.sh clean
+
+scan-selftest:
+	SCAN_DB=$(SCAN_DB) bash tests/scan/run.sh broken
+
 # flow to global placement
 place:
 	$(FLOW) global_place

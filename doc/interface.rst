@@ -348,4 +348,12 @@ Scan
 In shift (``scan_en`` and ``scan_mode`` high) both clocks are driven by the
 tester at 10 ns. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``reg_clk`` flops. The reset synchronizers are bypassed by the reset pins
-while ``scan_mode`` is high.
+while ``scan_mode`` is high, and their four flops are the only ones outside
+the chains. Each ``scan_out`` is the last flop of its chain gated by
+``scan_mode``.
+
+The chains are stitched by location after placement, so their lengths
+follow the layout. At ``LANES = 2`` chains 0 to 6 hold 1,769 or 1,770 flops
+each and chain 7 holds 218. The kit's scan flop has an inverted output
+only, so every stage inverts, and a bit leaves a chain of odd length
+inverted.

@@ -66,6 +66,7 @@ test_checks:
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_damaged
 	grep -q "^FAIL macro orientation" $(LOGS)/check_floorplan_damaged.log
 	grep -q "^FAIL pin sides" $(LOGS)/check_floorplan_damaged.log
+	grep -q "^FAIL scan chains" $(LOGS)/check_floorplan_damaged.log
 	SOURCE_DB=$(RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(WORK_HOME)/ci_damaged.odb \
 	  SOURCE_SDC=$(PROJECT_ROOT)/constraints/tynset_flow.sdc DAMAGED_SDC=$(WORK_HOME)/ci_damaged.sdc \
 	  $(OPENROAD) $(PROJECT_ROOT)/tests/cases/damage_ci.tcl

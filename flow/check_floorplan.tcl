@@ -438,6 +438,144 @@ if {$flops - $scan != 4} {
 }
 verdict "scan flops" $problems " ($scan of $flops flops)"
 
+# scan chains
+# Each chain is followed from scan_in through QN to the next SI, past any
+# buffers that repair puts on the way, to the AND2 that gates scan_out with
+# scan_mode.
+proc clock_root {net} {
+  if {[info exists ::clock_of_net([$net getName])]} {
+    return $::clock_of_net([$net getName])
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk reg_clk}} {
+      set root [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$root eq "" && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master_name] ? "CLK" : [regexp {^(BUF|INV|CKINV|HB)} $master_name] ? "A" : ""}]
+    if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+      set root [clock_root [[$inst findITerm $input] getNet]]
+    }
+  }
+  set ::clock_of_net([$net getName]) $root
+  return $root
+}
+
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend loads {*}[buffered_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc buffered_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set problems {}
+array unset ::clock_of_net
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set in_bterm [$block findBTerm scan_in\[$chain\]]
+  set out_bterm [$block findBTerm scan_out\[$chain\]]
+  if {$in_bterm eq "NULL" || $out_bterm eq "NULL" || [$in_bterm getNet] eq "NULL" || [$out_bterm getNet] eq "NULL"} {
+    lappend problems "chain $chain has no scan_in or scan_out net"
+    continue
+  }
+
+  # the gate at scan_out
+  set gate "NULL"
+  set source [buffered_source [$out_bterm getNet]]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match AND2* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+  }
+  if {$gate eq "NULL"} {
+    lappend problems "scan_out\[$chain\] is not driven by an AND2 gate"
+  } else {
+    set inputs [lmap pin {A B} {[buffered_source [[$gate findITerm $pin] getNet]] getName}]
+    if {"scan_mode" ni $inputs} {
+      lappend problems "scan_out\[$chain\] is not gated by scan_mode"
+    }
+  }
+
+  # flops in shift order
+  set net [$in_bterm getNet]
+  set length 0
+  set last ""
+  set clock [expr {$chain == 7 ? "reg_clk" : "clk"}]
+  while {1} {
+    set next {}
+    set ends 0
+    foreach iterm [buffered_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $inst
+      } elseif {$inst eq $gate} {
+        set ends 1
+      }
+    }
+    if {[llength $next] > 1} {
+      lappend problems "chain $chain splits after [expr {$last eq {} ? {scan_in} : $last}]"
+      break
+    }
+    if {![llength $next]} {
+      if {!$ends} {
+        lappend problems "chain $chain stops after $length flops at [expr {$last eq {} ? {scan_in} : $last}] without reaching its scan_out gate"
+      }
+      break
+    }
+    set inst [lindex $next 0]
+    set last [$inst getName]
+    if {[dict exists $chained $last]} {
+      lappend problems "chain $chain reaches $last a second time"
+      break
+    }
+    dict set chained $last $chain
+    incr length
+    set clock_net [[$inst findITerm CLK] getNet]
+    set root [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
+    if {$root ne $clock} {
+      lappend problems "$last in chain $chain is clocked by '$root', not $clock"
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "chain $chain stops at $last, whose QN is unconnected"
+      break
+    }
+  }
+  if {[string match *stage1_q* $last]} {
+    lappend problems "chain $chain ends on the synchronizer first stage $last"
+  }
+  lappend lengths $length
+}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    lappend problems "[$inst getName] is in no chain"
+  }
+}
+verdict "scan chains" $problems " (lengths [join $lengths {, }])"
+
 # threshold voltages
 set problems {}
 set cells 0

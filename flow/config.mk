@@ -62,7 +62,9 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+# The scan chains are stitched by location once global placement is done,
+# and flow/stitch.tcl then connects the supplies as flow/supplies.tcl does.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
 # The detailed placement optimizer broke the padding rule on one cell of
 # 144,000, and the legal placement was then refused, so it is left out.

@@ -28,3 +28,9 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties scan_ou
 [power]
 mode = "func"
 workload = "test=workload"
+
+# scan inputs carry the shift budget in every mode
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.0]

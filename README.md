@@ -44,9 +44,16 @@ placement with its floorplan, pins, power grid and manufacturability rules,
 and CI.
 
 Open: the block is about twice the planned cell count; the clock tree,
-routing, GDS and the full sign-off have not been run; the scan chains are
-not stitched yet (`scan_out` is tied low); the rule-check script on the
-routed database does not exist yet. The block is not signed off.
+routing, GDS and the full sign-off have not been run (a first look with the
+stock clock tree and global routing is in `runs/cts_first_look.rst`); the
+rule-check script on the routed database does not exist yet. The block is
+not signed off.
+
+The scan chains are stitched by location after global placement (eight
+chains, chain 7 for `reg_clk`), and `make scan-sim` shifts a pattern through
+every chain of the stitched netlist (`make scan-selftest` shows it failing
+on a broken chain). Neither runs in CI, because the netlist simulation takes
+about three minutes.
 
 ## Layout of the repository
 
@@ -80,7 +87,7 @@ takes the flow through global placement with its own checks, runs
 `signoff run --early` on the placed database, and runs the floorplan check.
 
 Other targets: `make bench` (testbench under sign-off), `make vectors`,
-`make fourstate`,
+`make fourstate`, `make scan-sim`, `make scan-selftest`,
 `make -f flow/Makefile place` (through detailed placement) and
 `make -f flow/Makefile test_checks` (the flow's checks on damaged
 databases).
