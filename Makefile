@@ -54,6 +54,12 @@ early:
 floorplan-check:
 	$(FLOW) check_floorplan
 
+# full sign-off, from an empty flow folder to GDS (hours, outside CI)
+.PHONY: signoff
+
+signoff:
+	JOBS=$(JOBS) bash flow/signoff.sh
+
 # continuous integration
 ci-tools:
 	@for tool in signoff yosys openroad verilator iverilog python3 tclsh; do \

@@ -11,8 +11,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME)
 SELF = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile
 
-.PHONY: kit synth floorplan global_place place ci ci_check check_floorplan early \
-	report_paths test_checks clean
+.PHONY: kit synth floorplan global_place place cts route finish final_floorplan clock_report ci ci_check check_floorplan early \
+	report_paths test_checks rule_check test_rule_check clean
 
 # kit copy with the manufacturability rules
 kit: $(KIT)/config.mk
@@ -32,6 +32,15 @@ global_place: kit
 
 place: kit
 	$(ORFS) place
+
+cts: kit
+	$(ORFS) cts
+
+route: kit
+	$(ORFS) route
+
+finish: kit
+	$(ORFS) finish
 
 # CI, through global placement
 ci:
@@ -55,6 +64,13 @@ report_paths:
 report_placed:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed_$(notdir $(basename $(MODE_SDC)))
 
+# plan checks on the final database
+final_floorplan:
+	CHECK_DB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+
+clock_report:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl
 
@@ -76,6 +92,30 @@ test_checks:
 	grep -q "^FAIL every endpoint constrained" $(LOGS)/ci_damaged.log
 	grep -q "^FAIL macros legal" $(LOGS)/ci_damaged.log
 	grep -q "^FAIL supplies connected" $(LOGS)/ci_damaged.log
+
+# manufacturability rules on the routed database
+rule_check:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=rule_check
+
+# The rule check must fail on the unrouted tree database, and on a damaged
+# copy of it once for each rule. Padding is judged against the count that
+# the undamaged database already has.
+test_rule_check:
+	! RULE_CHECK_DB=$(RESULTS)/4_cts.odb RULE_CHECK_REPORT=$(WORK_HOME)/rule_check_unrouted.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=rule_check_unrouted
+	grep -q "^FAIL reserved tracks" $(LOGS)/rule_check_unrouted.log
+	grep -q "^FAIL clock trunks" $(LOGS)/rule_check_unrouted.log
+	grep -q "no net of the block has routed wires" $(LOGS)/rule_check_unrouted.log
+	SOURCE_DB=$(RESULTS)/4_cts.odb DAMAGED_DB=$(WORK_HOME)/rules_damaged.odb \
+	  $(OPENROAD) $(PROJECT_ROOT)/tests/cases/damage_rules.tcl
+	! RULE_CHECK_DB=$(WORK_HOME)/rules_damaged.odb RULE_CHECK_REPORT=$(WORK_HOME)/rule_check_damaged.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=rule_check_damaged
+	grep -q "^FAIL reserved tracks: 1 violation " $(LOGS)/rule_check_damaged.log
+	grep -q "^FAIL clock trunks: 1 violation " $(LOGS)/rule_check_damaged.log
+	grep -q "^FAIL padding" $(LOGS)/rule_check_damaged.log
+	before=$$(sed -n 's/^FAIL padding: \([0-9]*\) violation.*/\1/p' $(LOGS)/rule_check_unrouted.log); \
+	after=$$(sed -n 's/^FAIL padding: \([0-9]*\) violation.*/\1/p' $(LOGS)/rule_check_damaged.log); \
+	test "$$after" -gt "$${before:-0}"
 
 clean:
 	rm -rf $(WORK_HOME)

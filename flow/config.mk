@@ -37,6 +37,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# corners
+# From the floorplan on, repair sees the slow and the fast corner at once.
+# The macro has one typical view, which serves both.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export POST_SYNTH_TCL = $(FLOW_DIR)/scan.tcl
 
 # floorplan
@@ -49,6 +56,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Clock nets above the leaf level are routed on M6 and M7 only.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 # Global placement is timing-driven with one reweighting round, at 30%
@@ -71,3 +80,22 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# clock tree
+# Clock buffers are SLVT. The timing repair of the stock stage is skipped,
+# and flow/clock_repair.tcl repairs once the port budgets follow the tree.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export TYNSET_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# final report
+# The platform gives M8 and M9 no resistance, and the drop analysis stops on
+# that, so they take the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
