@@ -60,6 +60,14 @@ floorplan-check:
 signoff:
 	JOBS=$(JOBS) bash flow/signoff.sh
 
+# hand-off views
+# The final database is taken from build/flow unless WORK_HOME names another
+# flow folder (WORK_HOME=$PWD/build/run2).
+.PHONY: views
+
+views:
+	$(FLOW) views
+
 # continuous integration
 ci-tools:
 	@for tool in signoff yosys openroad verilator iverilog python3 tclsh; do \

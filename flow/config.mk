@@ -85,7 +85,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # Clock buffers are SLVT. The timing repair of the stock stage is skipped,
 # and flow/clock_repair.tcl repairs once the port budgets follow the tree.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export TYNSET_FLOW_SDC = $(SDC_FILE)

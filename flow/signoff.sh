@@ -36,7 +36,7 @@ fi
 check signoff bash -c "signoff run signoff/tynset.toml -j $jobs 2>&1 | tee /dev/stderr | tail -n 1 | grep -q 'SIGNOFF PASS'"
 check scan-shift make scan-sim SCAN_DB="$final"
 check four-state make fourstate
-check clock-tree make -f flow/Makefile clock_report
+check clock-tree make -f flow/Makefile clock_report CLOCK_DB="$final"
 check floorplan make -f flow/Makefile final_floorplan
 check rule-check make -f flow/Makefile rule_check
 
