@@ -8,7 +8,8 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] tynset_flow.sdc]
 
 # scan inputs
-# With chains stitched, scan_in reaches the first SI of each chain, which
-# scan_en holds off in this mode, so the shift budget costs nothing here.
-set_input_delay {*}$core_clock -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$register_clock -max 4000 [get_ports scan_in[7]]
+# scan_en holds every SI off in this mode, so the path from scan_in to the
+# first SI of each chain carries no data, and it is timed in shift only. The
+# proof is sign-off's equivalence of the final netlist with the RTL, which
+# holds scan_en low and in which scan_in is unread.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -110,8 +110,10 @@ First review
      - Clock insertion along the block's height comes near the 350 ps cap.
      - serious
      - An insertion budget per tree level, SLVT clock buffers, clock gates
-       sized by load.
-     - The clock-tree report of insertion and skew at every corner.
+       sized by load, and a trunk that splits evenly into eight bands.
+     - ``make clock_report`` at every corner (``runs/clock_tree.rst``):
+       343.1 ps and 34.5 ps of skew at SS after the tree, with the trunk
+       and the local tree over their shares of the budget.
    * - R13
      - With ``scan_en`` held at 1 in the flow, registers behind clock gates
        go untimed in shift.

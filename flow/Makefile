@@ -178,5 +178,40 @@ views:
 	  done < $(VIEWS_WORK)/sources.txt; } > $(VIEWS)/manifest.txt.part
 	mv $(VIEWS)/manifest.txt.part $(VIEWS)/manifest.txt
 
+# engineering change on the routed database
+# Each round is a session of its own, because a session holds one mode's
+# constraints. The functional round repairs setup and hold on sign-off's
+# parasitics, the shift round repairs what shift still misses on the first
+# round's extraction, and a last functional round repairs what that broke.
+ECO_BASE ?= $(RESULTS)/6_final.odb
+ECO_PARASITICS ?= $(BUILD)/signoff/tynset/parasitics
+ECO_RESULTS = $(WORK_HOME)/results/asap7/tynset/eco
+ECO_OBJECTS = $(WORK_HOME)/objects/asap7/tynset/eco
+ECO_LOGS = $(WORK_HOME)/logs/asap7/tynset/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=4
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
+
+.PHONY: eco
+eco:
+	@test -f $(ECO_BASE) || { echo "eco: missing database $(ECO_BASE)"; exit 1; }
+	@test -f $(basename $(ECO_BASE)).sdc || { echo "eco: missing constraints $(basename $(ECO_BASE)).sdc"; exit 1; }
+	@ls $(ECO_PARASITICS)/*.spef > /dev/null 2>&1 || { echo "eco: no parasitics in $(ECO_PARASITICS)"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_LOGS) $(WORK_HOME)/reports/asap7/tynset/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_func ECO_MODE=func ECO_SDC=$(PROJECT_ROOT)/constraints/tynset_func.sdc \
+	  ECO_INPUT=$(ECO_BASE) ECO_PARASITICS=$(ECO_PARASITICS) \
+	  ECO_OUTPUT=$(ECO_OBJECTS)/eco_1_func.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_1_func
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_shift ECO_MODE=shift ECO_SDC=$(PROJECT_ROOT)/constraints/tynset_shift.sdc \
+	  ECO_INPUT=$(ECO_OBJECTS)/eco_1_func.odb ECO_PARASITICS=$(ECO_OBJECTS)/eco_1_func \
+	  ECO_OUTPUT=$(ECO_OBJECTS)/eco_2_shift.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_2_shift
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_func ECO_MODE=func ECO_SDC=$(PROJECT_ROOT)/constraints/tynset_func.sdc \
+	  ECO_INPUT=$(ECO_OBJECTS)/eco_2_shift.odb ECO_PARASITICS=$(ECO_OBJECTS)/eco_2_shift \
+	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_3_func
+	cp $(basename $(ECO_BASE)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+	$(ECO_ORFS) do-6_report do-gds
+	grep -h "^eco " $(ECO_LOGS)/eco_1_func.log $(ECO_LOGS)/eco_2_shift.log $(ECO_LOGS)/eco_3_func.log
+
 clean:
 	rm -rf $(WORK_HOME)

@@ -29,12 +29,6 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties scan_ou
 mode = "func"
 workload = "test=workload"
 
-# scan inputs carry the shift budget in func too
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
 # structure
 [[allow]]
 what = "unread_input"
