@@ -113,6 +113,43 @@ if the simulation then fails. Icarus takes an X condition in ``if`` or
 ``case`` as false, so a pass does not rule out every unknown state, and the
 data outputs (``out_data``, ``reg_rdata``) are not checked.
 
+Scan and layout checks
+----------------------
+
+Scan flops and chains exist only in the layout, so the testbench never
+sees them. ``make scan-sim`` writes the netlist of a placed or routed
+database and shifts a pattern through all eight chains in Verilator, with
+the lengths that the stitching report gives, and fails on any mismatch.
+``make scan-selftest`` breaks one chain in a copy and must fail.
+``make signoff`` runs it on the final database.
+
+Functional mode holds ``scan_en`` low, so ``scan_in`` reaches no register,
+and its constraints carry a false path from ``scan_in``. Sign-off's
+equivalence of the final netlist with the RTL, in which ``scan_in`` is
+unread, is the proof of that path.
+
+Three scripts judge the layout against targets that the sign-off command
+does not measure. Each is seen to fail on a damaged copy
+(``make -f flow/Makefile test_checks test_clock_report test_rule_check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it judges
+   * - ``flow/check_floorplan.tcl``
+     - starting utilization, outline, macro places and orientation,
+       keep-outs, pin sides and layers, routing layers and reserved tracks,
+       padding rule, scan chains, Vt use and the SLVT share
+   * - ``flow/clock_report.tcl``
+     - insertion delay and skew of ``clk`` and ``reg_clk`` at both corners,
+       and the split of the latest ``clk`` path into trunk, branch, gate
+       and local tree against the budget
+   * - ``flow/rule_check.tcl``
+     - no clock net above the leaf level routed below M6 apart from its
+       vias and pin access, no shape on a reserved M6 or M7 track, and one
+       free site beside every padded cell
+
 Mutants
 -------
 

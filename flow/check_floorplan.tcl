@@ -365,7 +365,9 @@ set site_width [[lindex [$block getRows] 0] getSpacing]
 set legal 1
 set rows {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  # Filler and decap cells of the fill step close the padding gaps on a
+  # routed database and are no neighbours.
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   lassign [$inst getLocation] x y

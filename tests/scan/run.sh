@@ -55,6 +55,13 @@ cells=$(grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' "$build/tynset.v" | sort -
   echo "select $cells"
   echo "write_verilog -noattr -selected $build/cells.v"
 } > "$build/cells.ys"
+
+# Larger clock gates of the tree differ from ICGx1 in drive only.
+for gate in $(grep -oE '^ *ICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+ ' "$build/tynset.v" | sort -u | grep -v 'ICGx1_ASAP7_75t_SL'); do
+  echo "module $gate (input logic ENA, input logic SE, input logic CLK, output logic GCLK);"
+  echo "  ICGx1_ASAP7_75t_SL u_gate (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK));"
+  echo "endmodule"
+done > "$build/gates.sv"
 if ! yosys -q -s "$build/cells.ys" > "$build/cells.log" 2>&1; then
   cat "$build/cells.log"
   echo "yosys failed on the cell models"
@@ -67,7 +74,7 @@ fi
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -fno-dfg \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module scan_tb -Mdir "$build/obj" -o scan_sim -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -I"$build" \
-    $here/scan_tb.sv "$build/tynset.v" "$build/cells.v" tests/fourstate/icg_model.sv tb/fakeram_256x64.sv \
+    $here/scan_tb.sv "$build/tynset.v" "$build/cells.v" "$build/gates.sv" tests/fourstate/icg_model.sv tb/fakeram_256x64.sv \
     > "$build/compile.log" 2>&1; then
   tail -n 30 "$build/compile.log"
   echo "verilator failed"
