@@ -129,6 +129,7 @@ set chains(7) [keep_off_end [serpentine $flops(reg_clk)]]
 # scan_out drivers
 # The RTL ties every scan_out low, so each port net loses its tie cell here.
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_mode [port_net scan_mode]
 set mode_buffer [lindex [$scan_mode getITerms] 0]
 if {[llength [$scan_mode getITerms]] == 1 && [regexp {^BUF} [[[$mode_buffer getInst] getMaster] getName]]} {
@@ -170,12 +171,20 @@ for {set index 0} {$index < 8} {incr index} {
     odb::dbInst_destroy $tie
   }
   lassign [pin_center $out_bterm] x_port y_port
+  # Sign-off wants a buffer between every switching port and its logic.
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode
-  [$gate findITerm Y] connect $out_net
-  $gate setLocation [expr {max([$core xMin], min($x_port, [$core xMax] - [[$gate getMaster] getWidth]))}] [$core yMin]
+  [$gate findITerm Y] connect $gated
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm Y] connect $out_net
+  set x_gate [expr {max([$core xMin], min($x_port, [$core xMax] - [[$gate getMaster] getWidth] - [[$port_buffer getMaster] getWidth]))}]
+  $gate setLocation $x_gate [$core yMin]
   $gate setPlacementStatus PLACED
+  $port_buffer setLocation [expr {$x_gate + [[$gate getMaster] getWidth]}] [$core yMin]
+  $port_buffer setPlacementStatus PLACED
   incr wire [expr {abs($x_port - $x_previous) + abs($y_port - $y_previous)}]
 
   set length [llength $chains($index)]
