@@ -70,6 +70,31 @@ Runs
      - not run
      - 12,550
      - ``placed_lanes2.rst``
+   * - run2
+     - ``0395795``
+     - 2
+     - global routing (detailed routing stopped)
+     - +2.0
+     - 0
+     - repaired
+     - 0
+     - not run
+     - not measured
+     - ``clock_tree.rst``
+   * - run3
+     - ``e3fde7b``
+     - 2
+     - GDS, sign-off
+     - +26.1
+     - 0
+     - -163.9 (shift), -0.2 (func)
+     - 0
+     - 6 (router)
+     - 13,202
+     - ``run3.rst``
 
-Hold is with ideal clocks. Every setup figure is at the SS corner in
+Hold is with ideal clocks up to run1. run2's figures are the flow's own
+after global routing, with estimated wires. run3's are sign-off's, with
+extracted parasitics, and its area counts cells as placed without taps,
+fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.

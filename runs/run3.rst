@@ -29,3 +29,92 @@ Stages
      - no overflow at 20.07% usage, 680,150 um, 15 setup endpoints
        repaired to +0.03 ps, 497 hold endpoints with 520 buffers, 100,578
        cells
+   * - detailed routing
+     - 142 min
+     - 20,892 violations after the first iteration, 1,525 after the
+       second, 6 from the fifth to the last (64th), 33.3 GB at 10 threads
+   * - fill, final report and GDS
+     - 6 min
+     - 100,578 cells as placed (taps, fill and macros aside), 13,202 um2
+
+The six routing violations that detailed routing could not remove are all
+M4 spacing faults at the joints of the macro columns, one at each place
+where two macros abut::
+
+    violation type: Metal Spacing
+        srcs: inst:u_rb1.u_macro net:u_rb0.macro_data\[0\]
+        bbox = (17.7760, 232.1760) - (17.8000, 232.2240) on Layer M4
+
+``macro_data[0]`` is the pin nearest the macro's upper edge, and its wire
+on M4 comes within spacing of the obstruction of the macro above. The
+columns need a gap of a few tracks between macros (``flow/floorplan.tcl``)
+so that the top pin can be reached, which takes a new floorplan.
+
+Clock tree after routing
+------------------------
+
+``make clock_report`` with the extracted parasitics of ``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - After the tree (estimate)
+     - Routed
+     - Limit or budget
+   * - ``clk`` insertion at SS, latest
+     - 343.1
+     - 342.7
+     - 350
+   * - ``clk`` skew at SS
+     - 34.5
+     - 39.9
+     - 80
+   * - ``clk`` insertion and skew at FF
+     - 238.6 and 25.6
+     - 236.3 and 32.8
+     - 350 and 80
+   * - trunk, branch, gate, local tree at SS
+     - 152.5, 35.2, 16.2, 139.2
+     - 144.2, 29.0, 15.2, 154.3
+     - 130, 40, 35, 110
+   * - ``reg_clk`` insertion and skew at SS
+     - 98.7 and 2.5
+     - 94.7 and 4.3
+     - 350 and 80
+
+Sign-off
+--------
+
+``signoff run signoff/tynset.toml --record -j 8`` read run3's database
+through ``build/flow``. Setup passes in both modes at every corner, with
++26.1 ps in func at SS on the path from ``out_ready`` through the output
+register's load enable to ``u_egress.out_data[56]``. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause and fix
+   * - hold, func, FF
+     - -0.2 ps, one endpoint
+     - ``u_pb1.write_data_q[38]`` to the macro input ``wd_in[38]``. Hold
+       repair in the flow sees both corners with estimated wires, and this
+       one is left for the ECO stage.
+   * - hold, shift, SS, TT and FF
+     - -163.9 ps, 3 to 4 endpoints
+     - ``reg_rst_n`` and ``rst_n`` through the synchronizer bypass into the
+       first stage of the other domain's copy of the reset. The flow's
+       constraints never time shift, so nothing repaired these paths. Delay
+       on the bypass paths, which functional mode does not use, is the ECO
+       fix.
+   * - slew, func and shift, SS
+     - 7 pins, worst 329.1 ps against 320 ps
+     - ``SE`` pins of lane 1's ``kept11`` flops at the end of the scan
+       enable tree. ECO: a stronger driver for that branch.
+   * - port buffers
+     - 8 ports
+     - each ``scan_out`` driven straight by its AND2 gate.
+       ``flow/stitch.tcl`` now puts a buffer there (commit ``66f1974``),
+       after this run.
