@@ -118,3 +118,42 @@ register's load enable to ``u_egress.out_data[56]``. The misses:
      - each ``scan_out`` driven straight by its AND2 gate.
        ``flow/stitch.tcl`` now puts a buffer there (commit ``66f1974``),
        after this run.
+   * - V6 spacing (DRC deck)
+     - 1,936 faults
+     - in the grid's via stacks from M5 to M8, where pdngen packs the V6
+       cuts closer than 45 nm. ``add_pdn_connect`` for M5 to M8 needs a
+       wider ``-cut_pitch`` in ``flow/pdn.tcl``, which takes a new
+       floorplan.
+   * - M4 spacing (routing)
+     - 6 faults
+     - the router's six faults at the macro joints, above.
+
+The verdict was ``SIGNOFF FAIL`` with 24 checks passed: lock, design,
+bench, coverage, mutants (three survivors, those of
+``doc/verification.rst``), gatesim, size, structure, crossings, equiv, rtl
+(both compared with ``scan_en`` and ``scan_mode`` low), placement, macros,
+grid, power (60.0 mW), ir (0.89%, 6.2 mV, with ideal supplies at the M9
+pins), lvs, corners, parasitics, clocks (mean latency 296.8 ps, skew
+34.7 ps, port skew 13.6 ps, clock slew 28.6 ps), sdc, constrained,
+exceptions and goals. antenna was not applicable, since the kit has no
+antenna rules, and the DRC deck ran on 78 of the die's 390 windows. The
+misses now stand in ``signoff/pending``, so the same layout would give
+``SIGNOFF OPEN``. That was not run again. ``runs/signoff.csv`` holds the
+run's figures.
+
+The project's own checks on the final database: ``make scan-sim`` shifted
+through all eight chains with no mismatch (142 s to build), the floorplan
+check passed every item (starting utilization 52.00%, SLVT 8.6%), and the
+rule check passed reserved tracks and padding and failed the clock trunk
+rule on 109 short pieces below M6. Its report is
+``run3_rule_check.rpt``.
+
+Next
+----
+
+A new floorplan takes the macro gap and the via cut pitch, and
+``flow/stitch.tcl`` already buffers ``scan_out``. The ECO stage then takes
+the hold misses and the slew on the scan-enable branch. The trunk and the
+local tree need to give back about 60 ps to the budget, and the clock
+trunk pieces on M4 and M5 need the router held to M6 and M7 on those
+nets.

@@ -37,7 +37,9 @@ sign-off's, with parasitics extracted from the routed layout.
 | clock trunks on M6 and M7 | none below M6 apart from vias | 109 short pieces on M4 and M5 | missed |
 | reserved M6 and M7 tracks | no block wire on them | none | met |
 | padding | one site beside every flop and 4-pin cell | no violation | met |
-| routing | no open, short or spacing fault | 6 M4 spacing faults at macro joints | see sign-off |
+| routing | no open, short or spacing fault | 6 M4 spacing faults at macro joints | missed |
+| DRC | no class of error beyond a stock block's | 1,936 V6 spacing faults in the grid's via stacks | missed |
+| static IR drop | at most 3% per rail, 2 mW per macro | 0.89% (6.2 mV), ideal supplies at the M9 pins | met |
 | row rate at LANES = 2 | 1,024 cycles a 2,048-element row | `FIGURE row_cycles 1024` | met (bench) |
 | verdict after the last beat | at most 7 cycles | 4 cycles | met (bench) |
 | cells | about 48,000 as placed | 100,578 as placed | missed, listed in `signoff/pending` |
@@ -45,7 +47,8 @@ sign-off's, with parasitics extracted from the routed layout.
 | outline | 1:4 | 95.094 x 380.430 um (4.0006), core 92.93 x 378.27 um | met |
 | SLVT share | at most 28% | 8.6% (8,617 of 100,578) | met |
 | scan shift of every chain | no mismatch | 8 chains, 0 mismatches | met |
-| LVS, grid, macros, crossings, structure | sign-off | pass | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, routing, drc, slack and electrical fail | missed |
+| LVS, gate simulation, equivalence, crossings, structure, grid, clocks | sign-off | pass | met |
 
 ## Closed and open
 
@@ -56,15 +59,16 @@ synthesis to GDS with its floorplan, pins, power grid, manufacturability
 rules, scan stitching and designed clock trunk, the rule check, the clock
 report, the hand-off views, and CI.
 
-The RTL is frozen at commit `97418b8` (the freeze is declared at commit
-`66f1974`). After it, an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen: `rtl/` is as it was at commit `97418b8`, and the
+freeze was declared at commit `ea5e2ef`. After it, an RTL change needs a
+reason from a report, a review or a failing test.
 
 Open: the block is about twice the planned cell count. The first pass to
 GDS misses hold in both modes, the slew limit on seven scan-enable pins,
 the port buffers on `scan_out`, six M4 spacing faults where the macros of
-a column abut, 109 short pieces of clock trunk below M6, and the plan's
-split of the insertion budget (`runs/run3.rst`). These misses stand in
+a column abut, 1,936 V6 spacing faults in the power grid's via stacks,
+109 short pieces of clock trunk below M6, and the plan's split of the
+insertion budget (`runs/run3.rst`). These misses stand in
 `signoff/pending` with their figures. The ECO stage (`make -f
 flow/Makefile eco`) exists but has not been run on the routed block. The
 block is not signed off.
