@@ -141,7 +141,7 @@ The views do not model the following.
 - The abstract lists the block's own shapes as obstructions. Every fourth
   M6 and M7 track from the die origin is left free for the chip's routes
   over the block, and the top must keep its routes over the block on those
-  tracks.
+  tracks. Listing every shape makes the abstract large (137 MB for run3).
 - ``tynset.v`` is no LVS netlist.
 
 Early views

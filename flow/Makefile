@@ -159,7 +159,7 @@ views:
 	if test -f $(VIEWS_REPORT); then cp $(VIEWS_REPORT) $(VIEWS)/tynset_rule_check.rpt; fi
 
 	{ $(if $(VIEWS_GDS),printf 'tynset.gds\tcopy of %s\n' $(VIEWS_GDS);) \
-	  printf 'tynset.lef\twrite_abstract_lef -bloat_occupied_layers\n'; \
+	  printf 'tynset.lef\twrite_abstract_lef -bloat_factor 0, every shape an obstruction\n'; \
 	  printf 'tynset.v\twrite_verilog, physical-only cells and supplies left out\n'; \
 	  printf 'tynset_func_ss.lib\twrite_timing_model, func mode, WC (SS) libraries, %s parasitics\n' $(VIEWS_PARASITICS); \
 	  printf 'tynset_func_ff.lib\twrite_timing_model, func mode, BC (FF) libraries, %s parasitics\n' $(VIEWS_PARASITICS); \
