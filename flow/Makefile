@@ -268,19 +268,21 @@ eco:
 	grep -h "^eco " $(ECO_LOGS)/eco_1_func.log $(ECO_LOGS)/eco_2_shift.log $(ECO_LOGS)/eco_3_func.log
 
 # Study of the clock trunk pieces: the detailed router on the clock network
-# alone, from a global-routed database, then the rule check on the result
-# (runs/closure_fixes.rst, Clock trunk layers).
+# alone (STUDY_MODE=alone), or the flow's clock pre-route alone
+# (STUDY_MODE=preroute), from a global-routed database, then the rule check
+# on the result (runs/closure_fixes.rst, Clock trunk layers).
 STUDY_DB ?= $(RESULTS)/5_1_grt.odb
 STUDY_DIR = $(WORK_HOME)/study
 clock_route_study:
 	@test -f $(STUDY_DB) || { echo "clock_route_study: missing database $(STUDY_DB)"; exit 1; }
 	mkdir -p $(STUDY_DIR)
 	$(ORFS) run NUM_CORES=$(STUDY_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_route_study.tcl RUN_LOG_NAME_STEM=clock_route_study \
-	  STUDY_DB=$(STUDY_DB) STUDY_DIR=$(STUDY_DIR) STUDY_OUT=$(STUDY_DIR)/clock_route.odb
+	  STUDY_DB=$(STUDY_DB) STUDY_DIR=$(STUDY_DIR) STUDY_OUT=$(STUDY_DIR)/clock_route.odb STUDY_MODE=$(STUDY_MODE)
 	-RULE_CHECK_DB=$(STUDY_DIR)/clock_route.odb RULE_CHECK_REPORT=$(STUDY_DIR)/rule_check.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=clock_route_study_rule_check
 	cat $(STUDY_DIR)/rule_check.rpt
 STUDY_CORES ?= 3
+STUDY_MODE ?= alone
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -1,0 +1,422 @@
+# Clock trunk nets are routed in detail ahead of the signal nets, with M2 to
+# M5 closed around a small window at each of their pins, so that they leave
+# M6 and M7 only to reach a pin. The router alone joins close pins of
+# one trunk net on M2 to M5 even with no other net present
+# (runs/closure_fixes.rst, Clock trunk layers). The wires are then stored as
+# FIXED, which the detailed router keeps as they are while it routes the rest.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# trunk nets
+# The network is followed from the clock ports through buffers and clock
+# gates. A net that drives a register or macro clock pin is a leaf net and
+# is routed with the signals.
+proc is_buffer {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    switch -- [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+set queue {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+}
+
+set seen {}
+set trunk_nets {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set next {}
+  set drives_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend next [[$inst findITerm GCLK] getNet]
+    } elseif {[is_buffer $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend next [$pin getNet]
+        }
+      }
+    } else {
+      set drives_sink 1
+    }
+  }
+  set next [lsearch -all -inline -not -exact $next "NULL"]
+  if {!$drives_sink && [llength $next]} {
+    lappend trunk_nets $net
+  }
+  lappend queue {*}$next
+}
+puts "clock pre-route: [llength $trunk_nets] trunk nets"
+if {![llength $trunk_nets]} {
+  error "clock pre-route: no trunk net found from the clock ports"
+}
+
+# pin windows
+# Each window is the pin's box grown by 0.4 um across and to the next row
+# edges above and below, inside the 1 um that the rule check admits, and
+# wide enough for a via stack with its landings.
+set margin [expr {round(0.4 * $dbu)}]
+set die [$block getDieArea]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_base [$row_box yMin]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+proc row_edge {y direction} {
+  set rows [expr {double($y - $::row_base) / $::row_height}]
+  set rows [expr {$direction eq "down" ? floor($rows) : ceil($rows)}]
+  return [expr {$::row_base + int($rows) * $::row_height}]
+}
+
+set windows {}
+foreach net $trunk_nets {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  foreach box $boxes {
+    set y1 [row_edge [expr {[$box yMin] - $margin}] down]
+    set y2 [row_edge [expr {[$box yMax] + $margin}] up]
+    lappend windows [list \
+      [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max($y1, [$die yMin])}] \
+      [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min($y2, [$die yMax])}]]
+  }
+}
+
+# blockages
+# A thin frame around each window is blocked on M2 to M5, except where it
+# crosses another window, so that a trunk net can leave a window below M6
+# only into an adjoining one. The die is cut into bands at the box edges,
+# and a band with the same spans as the one below extends its blockages.
+set frame [expr {round(0.1 * $dbu)}]
+set boxes {}
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  lappend boxes [list outer \
+    [expr {max($x1 - $frame, [$die xMin])}] [expr {max($y1 - $frame, [$die yMin])}] \
+    [expr {min($x2 + $frame, [$die xMax])}] [expr {min($y2 + $frame, [$die yMax])}]]
+  lappend boxes [list window {*}$window]
+}
+
+set starts {}
+set ends {}
+foreach box $boxes {
+  lassign $box kind x1 y1 x2 y2
+  dict lappend starts $y1 $box
+  dict lappend ends $y2 $box
+}
+set edges [lsort -integer -unique [concat [dict keys $starts] [dict keys $ends]]]
+
+proc merged {intervals} {
+  set result {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval x1 x2
+    if {[llength $result] && $x1 <= [lindex $result end 1]} {
+      lset result end 1 [expr {max([lindex $result end 1], $x2)}]
+    } else {
+      lappend result $interval
+    }
+  }
+  return $result
+}
+
+proc subtracted {intervals holes} {
+  set result {}
+  foreach interval $intervals {
+    lassign $interval x1 x2
+    foreach hole $holes {
+      lassign $hole h1 h2
+      if {$h2 <= $x1 || $h1 >= $x2} {
+        continue
+      }
+      if {$h1 > $x1} {
+        lappend result [list $x1 $h1]
+      }
+      set x1 [expr {max($x1, $h2)}]
+    }
+    if {$x1 < $x2} {
+      lappend result [list $x1 $x2]
+    }
+  }
+  return $result
+}
+
+set active {}
+set rectangles {}
+set open {}
+for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+  set y1 [lindex $edges $i]
+  set y2 [lindex $edges [expr {$i + 1}]]
+  if {[dict exists $ends $y1]} {
+    foreach box [dict get $ends $y1] {
+      dict unset active $box
+    }
+  }
+  if {[dict exists $starts $y1]} {
+    foreach box [dict get $starts $y1] {
+      dict set active $box 1
+    }
+  }
+  set outer {}
+  set inner {}
+  foreach box [dict keys $active] {
+    lassign $box kind x1 wy1 x2 wy2
+    if {$kind eq "outer"} {
+      lappend outer [list $x1 $x2]
+    } else {
+      lappend inner [list $x1 $x2]
+    }
+  }
+  set spans [subtracted [merged $outer] [merged $inner]]
+  if {[llength $open] && $spans eq [lindex $open 0] && [lindex $open 2] == $y1} {
+    lset open 2 $y2
+    continue
+  }
+  if {[llength $open] && [llength [lindex $open 0]]} {
+    lappend rectangles $open
+  }
+  set open [list $spans $y1 $y2]
+}
+if {[llength $open] && [llength [lindex $open 0]]} {
+  lappend rectangles $open
+}
+
+set blockages {}
+foreach name {M2 M3 M4 M5} {
+  set layer [$tech findLayer $name]
+  foreach band $rectangles {
+    lassign $band spans y1 y2
+    foreach span $spans {
+      lassign $span x1 x2
+      lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
+  }
+}
+puts "clock pre-route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5"
+
+# other nets set aside
+# Signal and leaf clock nets are marked special for the pre-route, so that
+# the router leaves them alone, and their global-route guides are held
+# aside with every flag. Both are restored afterwards, the guides in their
+# order.
+set trunk_names {}
+foreach net $trunk_nets {
+  dict set trunk_names [$net getName] 1
+}
+set set_aside {}
+set held_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $trunk_names [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  lappend held_guides $guides
+  $net clearGuides
+  $net setSpecial
+  lappend set_aside $net
+}
+
+# pre-route
+# The access points are those that global routing stored. The router's own
+# pin access would also visit the few cells that repair added since, whose
+# pins on the set-aside nets it cannot write back.
+set preroute_args {-no_pin_access}
+append_env_var preroute_args dbProcessNode -db_process_node 1
+append_env_var preroute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var preroute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var preroute_args DISABLE_VIA_GEN -disable_via_gen 0
+set preroute_drc $::env(REPORTS_DIR)/5_2_clock_preroute_drc.rpt
+log_cmd detailed_route -output_drc $preroute_drc -verbose 1 {*}$preroute_args
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+set restored 0
+foreach net $set_aside guides $held_guides {
+  $net clearSpecial
+  foreach held [lreverse $guides] {
+    lassign $held layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+    incr restored
+  }
+}
+puts "clock pre-route: [llength $set_aside] nets restored with $restored guides"
+
+# result
+set unrouted {}
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set violations 0
+if {[file exists $preroute_drc]} {
+  set report [open $preroute_drc]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "clock pre-route: [llength $unrouted] trunk nets without wires, $violations violations"
+
+# fixed wires
+# A wire is encoded again with every path FIXED. Junctions refer to the
+# positions of points and vias in the encoding, so they are mapped from the
+# old wire to the new one.
+proc wire_ops {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  set ops {}
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode \
+      $::odb::dbWireDecoder_END_DECODE {
+        break
+      } \
+      $::odb::dbWireDecoder_PATH {
+        lappend ops [list path [$decoder getLayer]]
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        lappend ops [list junction [$decoder getJunctionValue]]
+      } \
+      $::odb::dbWireDecoder_SHORT {
+        lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]]
+      } \
+      $::odb::dbWireDecoder_VWIRE {
+        lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]]
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      } \
+      $::odb::dbWireDecoder_VIA {
+        lappend ops [list via [$decoder getJunctionId] [$decoder getVia]]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        # the patch offsets follow the opcode and are not returned by the decoder
+        set index [$decoder getJunctionId]
+        lappend ops [list rect [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+          [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        lappend ops [list iterm [$decoder getITerm]]
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        lappend ops [list bterm [$decoder getBTerm]]
+      } \
+      $::odb::dbWireDecoder_RULE {
+        # a non-default rule belongs to the path before it
+        lset ops end [linsert [lindex $ops end] 1 [$decoder getRule]]
+        lset ops end 0 "[lindex $ops end 0]_rule"
+      } \
+      default {
+        error "clock pre-route: opcode $opcode in the wire of [$net getName] is not handled"
+      }
+  }
+  return $ops
+}
+
+# The junction positions differ between encodings, so two wires are
+# compared by their ops without them.
+proc shape_ops {ops} {
+  set result {}
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      junction - short - vwire { lappend result [lreplace $op 1 1] }
+      junction_rule - short_rule - vwire_rule { lappend result [lreplace $op 2 2] }
+      point - via - tech_via { lappend result [lreplace $op 1 1] }
+      default { lappend result $op }
+    }
+  }
+  return $result
+}
+
+proc fix_wire {net} {
+  set ops [wire_ops $net]
+  set encoder [odb::dbWireEncoder]
+  set junctions {}
+  $encoder begin [$net getWire]
+  foreach op $ops {
+    set args [lassign $op kind]
+    switch -- $kind {
+      path { $encoder newPath [lindex $args 0] FIXED }
+      path_rule { $encoder newPath [lindex $args 1] FIXED [lindex $args 0] }
+      junction { $encoder newPath [dict get $junctions [lindex $args 0]] FIXED }
+      junction_rule { $encoder newPath [dict get $junctions [lindex $args 1]] FIXED [lindex $args 0] }
+      short { $encoder newPathShort [dict get $junctions [lindex $args 0]] [lindex $args 1] FIXED }
+      short_rule { $encoder newPathShort [dict get $junctions [lindex $args 1]] [lindex $args 2] FIXED [lindex $args 0] }
+      vwire { $encoder newPathVirtualWire [dict get $junctions [lindex $args 0]] [lindex $args 1] FIXED }
+      vwire_rule { $encoder newPathVirtualWire [dict get $junctions [lindex $args 1]] [lindex $args 2] FIXED [lindex $args 0] }
+      point { dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+      via { dict set junctions [lindex $args 0] [$encoder addVia [lindex $args 1]] }
+      tech_via { dict set junctions [lindex $args 0] [$encoder addTechVia [lindex $args 1]] }
+      rect { $encoder addRect {*}$args }
+      iterm { $encoder addITerm [lindex $args 0] }
+      bterm { $encoder addBTerm [lindex $args 0] }
+      default { error "clock pre-route: op $kind in the wire of [$net getName] is not handled" }
+    }
+  }
+  $encoder end
+  $net setWireType FIXED
+  if {[shape_ops [wire_ops $net]] ne [shape_ops $ops]} {
+    error "clock pre-route: the FIXED wire of [$net getName] differs from the routed one"
+  }
+}
+
+# Wires with violations stay ROUTED, so that the detailed router can still
+# repair them, and the rule check will judge what it makes of them.
+if {[llength $unrouted] || $violations} {
+  puts "clock pre-route: trunk wires left ROUTED for the detailed router"
+} else {
+  foreach net $trunk_nets {
+    fix_wire $net
+  }
+  puts "clock pre-route: [llength $trunk_nets] trunk nets FIXED"
+}
