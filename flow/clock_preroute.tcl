@@ -84,6 +84,8 @@ if {![llength $trunk_nets]} {
 # edges above and below, inside the 1 um that the rule check admits, and
 # wide enough for a via stack with its landings.
 set margin [expr {round(0.4 * $dbu)}]
+set cut [expr {round(0.05 * $dbu)}]
+set least [expr {round(0.15 * $dbu)}]
 set die [$block getDieArea]
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_base [$row_box yMin]
@@ -98,45 +100,74 @@ set windows {}
 foreach net $trunk_nets {
   set boxes {}
   foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
-      lappend boxes {*}[$bpin getBoxes]
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
+  set net_windows {}
   foreach box $boxes {
-    set y1 [row_edge [expr {[$box yMin] - $margin}] down]
-    set y2 [row_edge [expr {[$box yMax] + $margin}] up]
-    lappend windows [list \
-      [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max($y1, [$die yMin])}] \
-      [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min($y2, [$die yMax])}]]
+    lassign $box x1 y1 x2 y2
+    lappend net_windows [list \
+      [expr {max($x1 - $margin, [$die xMin])}] [expr {max([row_edge [expr {$y1 - $margin}] down], [$die yMin])}] \
+      [expr {min($x2 + $margin, [$die xMax])}] [expr {min([row_edge [expr {$y2 + $margin}] up], [$die yMax])}]]
   }
+
+  # Two windows of one net that overlap are cut apart halfway between their
+  # pins, with a gap of 0.1 um, because a piece joining the two pins below M6
+  # would not lie within 1 um of either. A window keeps at least 0.15 um
+  # around its pin for the via landings.
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      lassign [lindex $net_windows $i] ax1 ay1 ax2 ay2
+      lassign [lindex $net_windows $j] bx1 by1 bx2 by2
+      if {$ax1 >= $bx2 || $bx1 >= $ax2 || $ay1 >= $by2 || $by1 >= $ay2} {
+        continue
+      }
+      lassign [lindex $boxes $i] px1 py1 px2 py2
+      lassign [lindex $boxes $j] qx1 qy1 qx2 qy2
+      set x_gap [expr {max($qx1 - $px2, $px1 - $qx2)}]
+      set y_gap [expr {max($qy1 - $py2, $py1 - $qy2)}]
+      if {$x_gap >= $y_gap && $qx1 >= $px2} {
+        set middle [expr {($px2 + $qx1) / 2}]
+        lset net_windows $i 2 [expr {min($ax2, max($middle - $cut, $px2 + $least))}]
+        lset net_windows $j 0 [expr {max($bx1, min($middle + $cut, $qx1 - $least))}]
+      } elseif {$x_gap >= $y_gap} {
+        set middle [expr {($qx2 + $px1) / 2}]
+        lset net_windows $j 2 [expr {min($bx2, max($middle - $cut, $qx2 + $least))}]
+        lset net_windows $i 0 [expr {max($ax1, min($middle + $cut, $px1 - $least))}]
+      } elseif {$qy1 >= $py2} {
+        set middle [expr {($py2 + $qy1) / 2}]
+        lset net_windows $i 3 [expr {min($ay2, max($middle - $cut, $py2 + $least))}]
+        lset net_windows $j 1 [expr {max($by1, min($middle + $cut, $qy1 - $least))}]
+      } else {
+        set middle [expr {($qy2 + $py1) / 2}]
+        lset net_windows $j 3 [expr {min($by2, max($middle - $cut, $qy2 + $least))}]
+        lset net_windows $i 1 [expr {max($ay1, min($middle + $cut, $py1 - $least))}]
+      }
+    }
+  }
+  lappend windows {*}$net_windows
 }
 
 # blockages
-# A thin frame around each window is blocked on M2 to M5, except where it
-# crosses another window, so that a trunk net can leave a window below M6
-# only into an adjoining one. The die is cut into bands at the box edges,
-# and a band with the same spans as the one below extends its blockages.
-set frame [expr {round(0.1 * $dbu)}]
-set boxes {}
-foreach window $windows {
-  lassign $window x1 y1 x2 y2
-  lappend boxes [list outer \
-    [expr {max($x1 - $frame, [$die xMin])}] [expr {max($y1 - $frame, [$die yMin])}] \
-    [expr {min($x2 + $frame, [$die xMax])}] [expr {min($y2 + $frame, [$die yMax])}]]
-  lappend boxes [list window {*}$window]
-}
-
+# M2 to M5 are blocked wherever no window lies, so that a trunk net leaves
+# M6 and M7 only inside the windows. The die is cut into bands at the
+# window edges, and a band with the same spans as the one below extends its
+# blockages.
 set starts {}
 set ends {}
-foreach box $boxes {
-  lassign $box kind x1 y1 x2 y2
-  dict lappend starts $y1 $box
-  dict lappend ends $y2 $box
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  dict lappend starts $y1 $window
+  dict lappend ends $y2 $window
 }
-set edges [lsort -integer -unique [concat [dict keys $starts] [dict keys $ends]]]
+set edges [lsort -integer -unique [concat [list [$die yMin] [$die yMax]] [dict keys $starts] [dict keys $ends]]]
 
 proc merged {intervals} {
   set result {}
@@ -179,26 +210,24 @@ for {set i 0} {$i < [llength $edges] - 1} {incr i} {
   set y1 [lindex $edges $i]
   set y2 [lindex $edges [expr {$i + 1}]]
   if {[dict exists $ends $y1]} {
-    foreach box [dict get $ends $y1] {
-      dict unset active $box
+    foreach window [dict get $ends $y1] {
+      dict incr active $window -1
+      if {[dict get $active $window] == 0} {
+        dict unset active $window
+      }
     }
   }
   if {[dict exists $starts $y1]} {
-    foreach box [dict get $starts $y1] {
-      dict set active $box 1
+    foreach window [dict get $starts $y1] {
+      dict incr active $window
     }
   }
-  set outer {}
-  set inner {}
-  foreach box [dict keys $active] {
-    lassign $box kind x1 wy1 x2 wy2
-    if {$kind eq "outer"} {
-      lappend outer [list $x1 $x2]
-    } else {
-      lappend inner [list $x1 $x2]
-    }
+  set open_spans {}
+  foreach window [dict keys $active] {
+    lassign $window x1 wy1 x2 wy2
+    lappend open_spans [list $x1 $x2]
   }
-  set spans [subtracted [merged $outer] [merged $inner]]
+  set spans [subtracted [list [list [$die xMin] [$die xMax]]] [merged $open_spans]]
   if {[llength $open] && $spans eq [lindex $open 0] && [lindex $open 2] == $y1} {
     lset open 2 $y2
     continue
@@ -254,10 +283,12 @@ foreach net [$block getNets] {
 }
 
 # pre-route
-# The access points are those that global routing stored. The router's own
+# The search stops after ten rounds, since a few pins closed in by the
+# blockages can leave violations that no further round removes. The access
+# points are those that global routing stored. The router's own
 # pin access would also visit the few cells that repair added since, whose
 # pins on the set-aside nets it cannot write back.
-set preroute_args {-no_pin_access}
+set preroute_args {-no_pin_access -droute_end_iter 10}
 append_env_var preroute_args dbProcessNode -db_process_node 1
 append_env_var preroute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var preroute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -289,15 +320,24 @@ foreach net $trunk_nets {
   }
 }
 set violations 0
-if {[file exists $preroute_drc]} {
-  set report [open $preroute_drc]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+set violating {}
+if {![file exists $preroute_drc]} {
+  error "clock pre-route: no violation report $preroute_drc"
+}
+set report [open $preroute_drc]
+foreach line [split [read $report] \n] {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  } elseif {[string match "srcs:*" $line]} {
+    foreach word [lrange [split $line] 1 end] {
+      if {[string match net:* $word]} {
+        dict set violating [string range $word 4 end] 1
+      }
     }
   }
-  close $report
 }
+close $report
 puts "clock pre-route: [llength $unrouted] trunk nets without wires, $violations violations"
 
 # fixed wires
@@ -410,13 +450,20 @@ proc fix_wire {net} {
   }
 }
 
-# Wires with violations stay ROUTED, so that the detailed router can still
-# repair them, and the rule check will judge what it makes of them.
-if {[llength $unrouted] || $violations} {
-  puts "clock pre-route: trunk wires left ROUTED for the detailed router"
-} else {
-  foreach net $trunk_nets {
-    fix_wire $net
+# Wires of nets with violations stay ROUTED, so that the detailed router can
+# still repair them, and the rule check will judge what it makes of them.
+set fixed 0
+set left [llength $unrouted]
+foreach net $trunk_nets {
+  set name [$net getName]
+  if {[$net getWire] eq "NULL"} {
+    continue
   }
-  puts "clock pre-route: [llength $trunk_nets] trunk nets FIXED"
+  if {[dict exists $violating $name] || [dict exists $violating [string map {\\ {}} $name]]} {
+    incr left
+    continue
+  }
+  fix_wire $net
+  incr fixed
 }
+puts "clock pre-route: $fixed trunk nets FIXED, $left left to the detailed router"
