@@ -283,12 +283,12 @@ foreach net [$block getNets] {
 }
 
 # pre-route
-# The search stops after ten rounds, since a few pins closed in by the
+# The search stops after five rounds, since a few pins closed in by the
 # blockages can leave violations that no further round removes. The access
 # points are those that global routing stored. The router's own
 # pin access would also visit the few cells that repair added since, whose
 # pins on the set-aside nets it cannot write back.
-set preroute_args {-no_pin_access -droute_end_iter 10}
+set preroute_args {-no_pin_access -droute_end_iter 5}
 append_env_var preroute_args dbProcessNode -db_process_node 1
 append_env_var preroute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var preroute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
