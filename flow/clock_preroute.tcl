@@ -90,10 +90,10 @@ set die [$block getDieArea]
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_base [$row_box yMin]
 set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
-proc row_edge {y direction} {
-  set rows [expr {double($y - $::row_base) / $::row_height}]
+proc row_edge {y direction base height} {
+  set rows [expr {double($y - $base) / $height}]
   set rows [expr {$direction eq "down" ? floor($rows) : ceil($rows)}]
-  return [expr {$::row_base + int($rows) * $::row_height}]
+  return [expr {$base + int($rows) * $height}]
 }
 
 set windows {}
@@ -114,8 +114,8 @@ foreach net $trunk_nets {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
     lappend net_windows [list \
-      [expr {max($x1 - $margin, [$die xMin])}] [expr {max([row_edge [expr {$y1 - $margin}] down], [$die yMin])}] \
-      [expr {min($x2 + $margin, [$die xMax])}] [expr {min([row_edge [expr {$y2 + $margin}] up], [$die yMax])}]]
+      [expr {max($x1 - $margin, [$die xMin])}] [expr {max([row_edge [expr {$y1 - $margin}] down $row_base $row_height], [$die yMin])}] \
+      [expr {min($x2 + $margin, [$die xMax])}] [expr {min([row_edge [expr {$y2 + $margin}] up $row_base $row_height], [$die yMax])}]]
   }
 
   # Two windows of one net that overlap are cut apart halfway between their
