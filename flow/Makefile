@@ -5,6 +5,7 @@ WORK_HOME ?= $(BUILD)/flow
 KIT := $(BUILD)/kit/asap7
 RESULTS = $(WORK_HOME)/results/asap7/tynset/base
 LOGS = $(WORK_HOME)/logs/asap7/tynset/base
+REPORTS = $(WORK_HOME)/reports/asap7/tynset/base
 SIGNOFF_CONFIG ?= signoff/tynset.toml
 OPENROAD = openroad -exit -no_init -threads 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -40,6 +41,7 @@ cts: kit
 route: cts
 	$(ORFS) grt
 	$(SELF) $(RESULTS)/5_1_grt.shift
+	$(SELF) $(RESULTS)/5_1_grt.preroute
 	$(ORFS) route
 
 finish: route
@@ -51,6 +53,15 @@ finish: route
 $(RESULTS)/%.shift: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_repair.tcl SHIFT_REPAIR_STAGE=$* RUN_LOG_NAME_STEM=$*_shift
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/func_check.tcl SHIFT_REPAIR_STAGE=$* RUN_LOG_NAME_STEM=$*_func_check
+	touch $@
+
+# clock trunk pre-route
+# The trunk nets are routed in detail and fixed in the global-routed
+# database, in place, before the signal route (flow/clock_preroute.tcl).
+$(RESULTS)/5_1_grt.preroute: $(RESULTS)/5_1_grt.shift
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_preroute.tcl RUN_LOG_NAME_STEM=5_1_grt_preroute \
+	  PREROUTE_INPUT=$(RESULTS)/5_1_grt.odb PREROUTE_OUTPUT=$(RESULTS)/5_1_grt.odb \
+	  PREROUTE_REPORT=$(REPORTS)/5_1_grt_preroute_drc.rpt
 	touch $@
 
 # CI, through global placement
@@ -276,8 +287,13 @@ STUDY_DIR = $(WORK_HOME)/study
 clock_route_study:
 	@test -f $(STUDY_DB) || { echo "clock_route_study: missing database $(STUDY_DB)"; exit 1; }
 	mkdir -p $(STUDY_DIR)
+ifeq ($(STUDY_MODE),preroute)
+	$(ORFS) run NUM_CORES=$(STUDY_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_preroute.tcl RUN_LOG_NAME_STEM=clock_route_study \
+	  PREROUTE_INPUT=$(STUDY_DB) PREROUTE_OUTPUT=$(STUDY_DIR)/clock_route.odb PREROUTE_REPORT=$(STUDY_DIR)/clock_preroute_drc.rpt
+else
 	$(ORFS) run NUM_CORES=$(STUDY_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_route_study.tcl RUN_LOG_NAME_STEM=clock_route_study \
-	  STUDY_DB=$(STUDY_DB) STUDY_DIR=$(STUDY_DIR) STUDY_OUT=$(STUDY_DIR)/clock_route.odb STUDY_MODE=$(STUDY_MODE)
+	  STUDY_DB=$(STUDY_DB) STUDY_DIR=$(STUDY_DIR) STUDY_OUT=$(STUDY_DIR)/clock_route.odb
+endif
 	-RULE_CHECK_DB=$(STUDY_DIR)/clock_route.odb RULE_CHECK_REPORT=$(STUDY_DIR)/rule_check.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=clock_route_study_rule_check
 	cat $(STUDY_DIR)/rule_check.rpt

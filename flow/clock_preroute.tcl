@@ -4,6 +4,16 @@
 # one trunk net on M2 to M5 even with no other net present
 # (runs/closure_fixes.rst, Clock trunk layers). The wires are then stored as
 # FIXED, which the detailed router keeps as they are while it routes the rest.
+#
+# The pre-route runs in a session of its own between global and detailed
+# routing. The detailed router keeps its design between two calls in one
+# session, so a second call would still see the other nets set aside.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(PREROUTE_INPUT)
+log_cmd read_sdc [file rootname $::env(PREROUTE_INPUT)].sdc
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -293,7 +303,7 @@ append_env_var preroute_args dbProcessNode -db_process_node 1
 append_env_var preroute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var preroute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var preroute_args DISABLE_VIA_GEN -disable_via_gen 0
-set preroute_drc $::env(REPORTS_DIR)/5_2_clock_preroute_drc.rpt
+set preroute_drc $::env(PREROUTE_REPORT)
 log_cmd detailed_route -output_drc $preroute_drc -verbose 1 {*}$preroute_args
 
 foreach blockage $blockages {
@@ -467,3 +477,5 @@ foreach net $trunk_nets {
   incr fixed
 }
 puts "clock pre-route: $fixed trunk nets FIXED, $left left to the detailed router"
+
+log_cmd write_db $::env(PREROUTE_OUTPUT)

@@ -107,10 +107,6 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_slack.tcl
 
-# detailed routing
-# The clock trunk nets are routed first and kept as FIXED wires.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_preroute.tcl
-
 # final report
 # The platform gives M8 and M9 no resistance, and the drop analysis stops on
 # that, so they take the extraction rules' values.

@@ -191,6 +191,45 @@ nets and the supplies, the detailed router still left 195 trunk pieces away
 from their pins (189 with every net). Congestion is therefore not the
 cause, and the pieces stay listed in ``signoff/pending``.
 
+A fourth look changed how the trunk nets are routed (``flow/clock_preroute.tcl``,
+run before the signal route of the detailed routing stage). The trunk nets
+are routed in detail on their own, with every other net set aside, M2 to M5
+blocked outside a window at each trunk pin, and the result stored as fixed
+wires that the signal route keeps. Two versions were run alone on run8's
+``5_1_grt.odb`` (``make -f flow/Makefile clock_route_study
+STUDY_MODE=preroute``, 14 and 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version (commit)
+     - Blockage on M2 to M5
+     - Router violations by round
+     - Trunk pieces away from pins
+   * - frames (``e65b3d8``)
+     - a 0.1 um frame around each window, open where it crosses another
+       window
+     - 445, 17, 3, 0
+     - 46 (``clock_preroute_frames_rule_check.rpt``)
+   * - everywhere but the windows, windows of one net cut apart
+       (``3962672``)
+     - the die less the windows
+     - 529, 68, 38, 27, 27, 27 (stopped in the sixth round)
+     - not measured alone
+
+The frames left two kinds of piece. Short M5 pieces (0.26 to 0.77 um) away
+from every window are the router stepping down from M6 between tracks,
+which only a blockage outside the windows prevents. Pieces of about 1.2 um
+on M2 and M3 join two pins of one net whose windows overlapped, and no
+window of 1 um holds them, so the windows of one net are cut apart. With the
+whole die blocked, the rounds after the fourth removed none of the last 27
+violations, so the flow stops after five rounds and leaves the nets with
+violations as ordinary wires for the signal route. The router needed 21 to
+24 GB for the pre-route and 4.5 to 6 min of wall time for its first round
+at 14 threads. Its own pin access is skipped (``-no_pin_access``), since on
+the cells that repair added after global routing it crashed while writing
+the access points back for pins of the set-aside nets.
+
 Clock tree insertion
 --------------------
 
