@@ -128,15 +128,15 @@ foreach net $trunk_nets {
       [expr {min($x2 + $margin, [$die xMax])}] [expr {min([row_edge [expr {$y2 + $margin}] up $row_base $row_height], [$die yMax])}]]
   }
 
-  # Two windows of one net that overlap are cut apart halfway between their
-  # pins, with a gap of 0.1 um, because a piece joining the two pins below M6
-  # would not lie within 1 um of either. A window keeps at least 0.15 um
-  # around its pin for the via landings.
+  # Two windows of one net that overlap or touch are cut apart halfway
+  # between their pins, with a gap of 0.1 um, because a piece joining the two
+  # pins below M6 would not lie within 1 um of either. A window keeps at
+  # least 0.15 um around its pin for the via landings.
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
       lassign [lindex $net_windows $i] ax1 ay1 ax2 ay2
       lassign [lindex $net_windows $j] bx1 by1 bx2 by2
-      if {$ax1 >= $bx2 || $bx1 >= $ax2 || $ay1 >= $by2 || $by1 >= $ay2} {
+      if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} {
         continue
       }
       lassign [lindex $boxes $i] px1 py1 px2 py2
