@@ -230,6 +230,13 @@ at 14 threads. Its own pin access is skipped (``-no_pin_access``), since on
 the cells that repair added after global routing it crashed while writing
 the access points back for pins of the set-aside nets.
 
+In run10 (``run10.rst``) the pre-route ran as a flow step of its own and
+the signal route kept its fixed wires: the rule check found 31 trunk pieces
+away from their pins on the routed database, against 189 in run7. Most join
+two pins of one net whose windows touched at a row edge without
+overlapping, and were therefore not cut apart. The cut now applies to
+touching windows too, which no run has yet tried.
+
 Clock tree insertion
 --------------------
 

@@ -136,6 +136,28 @@ Runs
      - 0
      - 13,619
      - ``run7.rst``
+   * - run8
+     - ``4d0d457``
+     - 2
+     - GDS, ECO (``make signoff`` from a clean checkout, stopped in sign-off to free memory for the pre-route studies; flow and ECO figures equal run7's)
+     - +48.9 (ECO's own)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     -
+     - ``run10.rst``
+   * - run10
+     - ``3962672``, ``436693a``
+     - 2
+     - detailed routing with the clock trunk pre-route (resumed from the run's own global routing after two script faults), GDS; ECO stopped at the session end, no sign-off
+     - +57.4 (ECO's own, before)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     -
+     - ``run10.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
 after global routing, with estimated wires. run3's, run5's, run6's and run7's are sign-off's,

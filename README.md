@@ -26,7 +26,9 @@ commit `e76aa6b` gave SIGNOFF PASS with 29 checks, and the release note is
 `doc/release.rst`; the tag is `v1.0`. The rule check is not clean and the
 clock trunk is over its share of the insertion budget, so the block does
 not yet meet every target (see Closed and open). Timing is sign-off's,
-with parasitics extracted from the routed layout and 5% derates.
+with parasitics extracted from the routed layout and 5% derates. The trunk
+pieces are run10's (`runs/run10.rst`, commit `436693a`), the first run
+with the clock trunk pre-route; every other figure is run6's.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
@@ -38,7 +40,7 @@ with parasitics extracted from the routed layout and 5% derates.
 | clk skew | at most 80 ps | 40.3 ps at SS, 31.2 ps at FF | met |
 | reg_clk insertion and skew | 350 ps and 80 ps | 93.3 ps and 4.9 ps at SS | met |
 | clock budget split | trunk 130, branch 40, gate 35, local 110 ps | 151.1, 37.2, 24.1, 79.4 ps | missed (trunk), listed |
-| clock trunks on M6 and M7 | none below M6 apart from vias | 189 pieces on M2 to M5 away from pins | missed, listed |
+| clock trunks on M6 and M7 | none below M6 apart from vias | 31 pieces on M2 to M5 away from pins (run10, routed database; 189 in run6) | missed, listed |
 | reserved M6 and M7 tracks | no block wire on them | none | met |
 | padding | one site beside every flop and 4-pin cell | no violation | met |
 | routing | no open, short or spacing fault | none | met |
@@ -77,11 +79,15 @@ Open, each in `signoff/pending` with its figure:
   their limits. Its four BUFx16f stages and the taps cost about 37 ps each,
   and neither four bands nor two taps per band shortened it
   (`runs/closure_fixes.rst`).
-- The rule check finds 189 pieces of clock nets above the leaf level on M2
-  to M5, away from their pins. The global router keeps those nets on M6 and
-  M7, and the pieces are the detailed router's joins between the pins and
-  the trunk, for which the router has no per-net layer range. Two settings
-  were tried, and a clock-only routing study (run7) placed the cause.
+- The rule check finds 31 pieces of clock nets above the leaf level on M2
+  to M5, away from their pins, on run10's routed database (189 in run6 and
+  run7). The detailed router has no per-net layer range and joins close
+  pins of one trunk net below M6 even with no other net present (run7's
+  clock-only study), so the flow now routes the trunk nets first, with M2
+  to M5 blocked outside a window at each pin, and keeps them as fixed wires
+  (`flow/clock_preroute.tcl`). Most of the 31 join two pins whose windows
+  touched at a row edge. The cut for touching windows is in the flow at the
+  head of `main` and has not yet been run.
 - The block has about twice the cells that the requirements estimated.
 - run7 (`runs/run7.rst`), a `make signoff` from a clean clone of commit
   `b93e728`, gave SIGNOFF PASS with run6's figures, and its scan shift,
@@ -89,9 +95,14 @@ Open, each in `signoff/pending` with its figure:
   against 130 ps) and rule check (189 trunk pieces) failed. Routing the
   clock nets alone left 195 pieces, so they are the router's own joins and
   not detours around other nets.
+- run10 (`runs/run10.rst`) is not a clean `make signoff`: detailed routing
+  stopped twice on faults of the new pre-route script, and after the fixes
+  the run went on from its own global-routed database. Its flow reached GDS with 0
+  routing violations, and the session ended during its ECO stage, so it has
+  no sign-off verdict.
 
 Known weaknesses that fail no check: the rule check admits short pieces
-within 1 um of a clock pin (about 678 um in all, `doc/spec.rst`); the
+within 1 um of a clock pin (about 438 um in all in run10, 678 um in run6, `doc/spec.rst`); the
 grid's M6 and M7 via-stack pads stand 52 to 63 nm from a reserved track's
 wire, against 72 nm in the technology LEF's table for wide metal
 (`doc/integration.rst`, Limits); the global router plans no route over the
@@ -138,8 +149,9 @@ the database of the flow signed off instead if the ECO fails), then
 own checks on the signed-off database: scan shift through every chain, the
 four-state simulation, the clock report, the floorplan check and the rule
 check. It passes only on SIGNOFF PASS and a pass of every own check. It
-runs outside CI, for about four hours on 12 threads (run6: 3 h 46 min),
-with 33 GB at detailed routing.
+runs outside CI, for about 100 min on 12 threads on this machine (run7:
+83 min, and the clock trunk pre-route adds about 18 min at 23 GB), with
+33 GB at detailed routing.
 
 Other targets: `make bench` (testbench under sign-off), `make vectors`,
 `make fourstate`, `make scan-sim`, `make scan-selftest`, `make formal`
