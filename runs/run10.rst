@@ -73,7 +73,7 @@ row edges the two windows touched without overlapping, so they were not cut
 apart, and no blockage lay between them. Pieces on M4 and M5 (0.8 to
 1.5 um) belong to nets left to the signal route (``out_clk_band6_3``,
 ``out_clk_band3_0``), which was free to use any layer for them.
-The cut now also applies to windows that touch (commit after this run; not
+The cut now also applies to windows that touch (commit ``ae1fa27``, not
 yet run).
 
 Sign-off and own checks
