@@ -89,9 +89,14 @@ read, before any change::
   eco func: 2 cells changed or moved, 4 nets to reroute
 
 against 48.9 and 3.1 ps in run7 and run8, where the ECO changed nothing.
-Its incremental detailed route then ran a whole optimization round over
-the die at 34 GB (22 violations at the start of the round). The session
-ended during that round, so the ECO, sign-off, the scan shift, the
-four-state simulation, the clock report, the floorplan check and the rule
-check on the final database were not run, and run10 has no sign-off
-verdict.
+Its incremental detailed route ran a whole optimization round over the die
+at 34 GB (22 violations at the start of the round), and the rounds gave::
+
+  eco func WC after: setup 57.6 ps, hold 25.4 ps
+  eco func BC after: setup 291.4 ps, hold 2.1 ps
+  eco shift: 0 cells added or resized
+
+The run was stopped at the session end in the ECO's last functional round,
+so sign-off, the scan shift, the four-state simulation, the clock report,
+the floorplan check and the rule check on the final database were not run,
+and run10 has no sign-off verdict.

@@ -98,7 +98,7 @@ Open, each in `signoff/pending` with its figure:
 - run10 (`runs/run10.rst`) is not a clean `make signoff`: detailed routing
   stopped twice on faults of the new pre-route script, and after the fixes
   the run went on from its own global-routed database. Its flow reached GDS with 0
-  routing violations, and the session ended during its ECO stage, so it has
+  routing violations, and the run was stopped in its ECO stage at the session end, so it has
   no sign-off verdict.
 
 Known weaknesses that fail no check: the rule check admits short pieces
