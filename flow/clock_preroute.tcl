@@ -94,7 +94,7 @@ if {![llength $trunk_nets]} {
 # edges above and below, inside the 1 um that the rule check admits, and
 # wide enough for a via stack with its landings.
 set margin [expr {round(0.4 * $dbu)}]
-set cut [expr {round(0.05 * $dbu)}]
+set cut [expr {round(0.012 * $dbu)}]
 set least [expr {round(0.15 * $dbu)}]
 set die [$block getDieArea]
 set row_box [[lindex [$block getRows] 0] getBBox]
@@ -129,9 +129,12 @@ foreach net $trunk_nets {
   }
 
   # Two windows of one net that overlap or touch are cut apart halfway
-  # between their pins, with a gap of 0.1 um, because a piece joining the two
-  # pins below M6 would not lie within 1 um of either. A window keeps at
-  # least 0.15 um around its pin for the via landings.
+  # between their pins, because a piece joining the two pins below M6 would
+  # not lie within 1 um of either. A window keeps at least 0.15 um around its
+  # pin for the via landings. The gap is 0.024 um, the least M4 and M5
+  # width: the technology asks 0.072 um of M4 and M5 metal next to a shape
+  # 0.025 um wide or more, and run10's pre-route left a via landing 0.067 um
+  # from a gap 0.1 um wide that it could not move in five rounds.
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
       lassign [lindex $net_windows $i] ax1 ay1 ax2 ay2
@@ -262,7 +265,39 @@ foreach name {M2 M3 M4 M5} {
     }
   }
 }
-puts "clock pre-route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5"
+
+# The supply straps on M5 are 0.12 um wide, so M5 metal keeps 0.072 um from
+# them. In run10's pre-route three trunk nets kept via landings on the track
+# beside a strap inside their windows through all five rounds. A strip
+# 0.024 um wide, 0.024 um off each side of every M5 strap, takes those
+# positions away: being narrow, it asks only 0.024 um itself, so a wire may
+# still come to the strap's legal 0.072 um, and none fits between strip and
+# strap.
+set m5 [$tech findLayer M5]
+set strip [expr {round(0.024 * $dbu)}]
+set strap_blockages 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach {x1 x2} [list \
+        [expr {[$box xMin] - 2 * $strip}] [expr {[$box xMin] - $strip}] \
+        [expr {[$box xMax] + $strip}] [expr {[$box xMax] + 2 * $strip}]] {
+        lappend blockages [odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]]
+        incr strap_blockages
+      }
+    }
+  }
+}
+if {!$strap_blockages} {
+  error "clock pre-route: no supply strap found on M5"
+}
+puts "clock pre-route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5 ($strap_blockages strips beside the M5 straps)"
 
 # other nets set aside
 # Signal and leaf clock nets are marked special for the pre-route, so that
