@@ -165,14 +165,30 @@ foreach clock {clk reg_clk} {
     if {[regexp "^\\S+ $slow \\S+ clk " [$path tag]]} { set pins [$path pins] }
   }
   $iterator finish
+  # Each part is also told as the cells' own delays and the wires' (the
+  # step to a cell's output, and the step to the next cell's input); the
+  # first step, from the port's driving cell to the first input, is the
+  # port's.
   set parts {trunk 0 branch 0 gate 0 local 0}
+  set cells $parts
+  set wires $parts
+  set port ""
   set part trunk
   set previous 0
   foreach pin [lrange [lreverse $pins] 1 end] {
-    if {[get_property $pin direction] ne "input"} continue
     set time [dict get [arrivals $pin clk $edge max] $slow]
-    dict set parts $part [expr {[dict get $parts $part] + $time - $previous}]
+    set step [expr {$time - $previous}]
     set previous $time
+    dict set parts $part [expr {[dict get $parts $part] + $step}]
+    if {[get_property $pin direction] ne "input"} {
+      dict set cells $part [expr {[dict get $cells $part] + $step}]
+      continue
+    }
+    if {$port eq ""} {
+      set port $step
+    } else {
+      dict set wires $part [expr {[dict get $wires $part] + $step}]
+    }
     set part [part_of [get_cells -of_objects $pin]]
   }
   puts "latest clk sink at $slow: [get_full_name $sink]"
@@ -180,6 +196,8 @@ foreach clock {clk reg_clk} {
     set value [dict get $parts $part]
     if {$part ne "gate" && $value == 0} { set value "" }
     verdict "clk $slow $part" $value $limit
+    puts [format "  %-42s cells %.1f, wires %.1f%s" $part [dict get $cells $part] [dict get $wires $part] \
+      [expr {$part eq "trunk" ? [format ", port %.1f" $port] : ""}]]
   }
 }
 
