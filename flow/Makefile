@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SELF = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/Makefile
 
 .PHONY: kit synth floorplan global_place place cts route finish final_floorplan clock_report test_clock_report ci ci_check check_floorplan early \
-	report_paths test_checks rule_check test_rule_check views clean
+	report_paths test_checks rule_check test_rule_check views clean trunk_cell_study
 
 # kit copy with the manufacturability rules
 kit: $(KIT)/config.mk
@@ -298,6 +298,23 @@ endif
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rule_check.tcl RUN_LOG_NAME_STEM=clock_route_study_rule_check
 	cat $(STUDY_DIR)/rule_check.rpt
 STUDY_CORES ?= 3
+
+# What-if of the clock trunk's cells on a routed database (STUDY_DB, with
+# its extraction beside it): the masters of the instances that match each
+# pattern of TRUNK_SWAPS are swapped, placement and wires kept, and the
+# clock report reads the result (runs/closure_fixes.rst, Clock trunk cells).
+TRUNK_SWAPS ?= clk_trunk_* BUFx12f_ASAP7_75t_SL
+TRUNK_STUDY_DIR = $(STUDY_DIR)/trunk_cells
+trunk_cell_study:
+	@test -f $(STUDY_DB) || { echo "trunk_cell_study: missing database $(STUDY_DB)"; exit 1; }
+	@test -f $(basename $(STUDY_DB)).spef || { echo "trunk_cell_study: missing extraction $(basename $(STUDY_DB)).spef"; exit 1; }
+	rm -rf $(TRUNK_STUDY_DIR)
+	mkdir -p $(TRUNK_STUDY_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/trunk_cell_study.tcl RUN_LOG_NAME_STEM=trunk_cell_study \
+	  STUDY_DB=$(STUDY_DB) STUDY_OUT=$(TRUNK_STUDY_DIR)/study.odb TRUNK_SWAPS="$(TRUNK_SWAPS)"
+	ln -s $(basename $(STUDY_DB)).spef $(TRUNK_STUDY_DIR)/study.spef
+	-CLOCK_DB=$(TRUNK_STUDY_DIR)/study.odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=trunk_cell_study_clock_report
 STUDY_MODE ?= alone
 
 clean:

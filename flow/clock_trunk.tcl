@@ -4,7 +4,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDefUnits]
 set die [$block getDieArea]
-set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+# The trunk and the taps drive 12 to 21 fF each, far below what a BUFx16f is
+# made for, so its own delay ruled the trunk. With BUFx12f in their place on
+# run10's routed database, the trunk took 142.3 ps against 151.3, and the
+# branch 35.6 against 37.2 (make -f flow/Makefile trunk_cell_study;
+# runs/closure_fixes.rst, Clock trunk cells).
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set free_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
 set delay_buffer BUFx4_ASAP7_75t_SL
 set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}

@@ -279,6 +279,79 @@ whole first level and took 70 ps. The trunk itself is unchanged and stays
 about 25 ps over its 130 ps plan. The cost is about 1,000 more hold buffers
 and a worst clock slew of 54.1 ps at SS at ``u_pg0.u_macro/clk``.
 
+Clock trunk cells
+-----------------
+
+The clock report now tells each part of the split as the cells' own delay
+and the wires' (``flow/clock_report.tcl``). On run10's routed database
+(before its ECO, with its extraction) the trunk's 151.3 ps at SS were
+95.6 ps in its four BUFx16f, 46.3 ps of wire and 9.4 ps at the port. The
+trunk buffers drive 12 to 21 fF each, so the cell's own delay, not the
+load, sets their share. ``make -f flow/Makefile trunk_cell_study`` swaps
+the masters of the trunk (and taps) on that database, with placement and
+wires unchanged, and runs the clock report (figures at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk (and taps)
+     - Trunk: cells / wires / port
+     - Branch
+     - Insertion, skew
+   * - BUFx16f (as routed)
+     - 151.3: 95.6 / 46.3 / 9.4
+     - 37.2
+     - 289.1, 38.3
+   * - BUFx12f
+     - 142.3: 86.0 / 47.0 / 9.4
+     - 37.4
+     - 280.3, 38.4
+   * - BUFx12f, taps BUFx12f
+     - 142.3: 85.9 / 47.0 / 9.4
+     - 35.6
+     - 278.6, 37.7
+   * - BUFx12f, taps BUFx12f, first BUFx6f
+     - 141.4: 88.9 / 47.5 / 5.0
+     - 35.6
+     - 277.7, 37.7
+   * - BUFx6f
+     - 147.6: 99.7 / 42.9 / 5.0
+     - 38.8
+     - 286.9, 38.9
+   * - BUFx6f, taps BUFx6f
+     - 142.9: 98.3 / 39.6 / 5.0
+     - 43.8 (over 40)
+     - 288.0, 39.8
+   * - BUFx10, BUFx12, BUFx24
+     - 154.4, 161.2, 169.8
+     - 37.8, 37.7, 37.0
+     - 292.8, 299.5, 307.4
+   * - BUFx8, BUFx5, BUFx4f
+     - 167.9, 177.4, 170.4
+     - 38.3, 39.6, 40.1 (over 40)
+     - 306.8, 317.6, 311.5
+   * - INVx13
+     - 168.3: 62.2 / 78.5 / 27.6
+     - 39.4
+     - 308.3, 39.3
+   * - CKINVDCx16, CKINVDCx20
+     - 186.1, 210.0
+     - 39.2, 39.3
+     - 325.9, 349.9
+
+Inverters halve the cells' delay, but their input load slows every wire
+and the port's driver, so each is slower than the buffers. Of the buffers,
+BUFx12f is the fastest, and the flow now builds the trunk and the taps
+from it (``flow/clock_trunk.tcl``). A smaller first stage gains 0.9 ps and
+was left out. With no wire delay at all the trunk would still take about
+95 ps, so the 130 ps share asks for a trunk whose wires cost under 35 ps;
+parallel minimum-width M7 wires halve the resistance but double the wire's
+own capacitance (9.6 fF of wire against 4.7 fF of pins on the second
+segment), which by the Elmore estimate gains about a quarter of that
+segment's 11 ps and adds the same load to its driver (reasoned, not run).
+Wider M7 would cover reserved tracks. The trunk stays over its share, at
+about 142 ps in the what-if.
+
 ECO stage
 ---------
 
