@@ -89,11 +89,44 @@ if {![llength $trunk_nets]} {
   error "clock pre-route: no trunk net found from the clock ports"
 }
 
+# supply straps on M5
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {![llength $straps]} {
+  error "clock pre-route: no supply strap found on M5"
+}
+
 # pin windows
 # Each window is the pin's box grown by 0.4 um across and to the next row
 # edges above and below, inside the 1 um that the rule check admits, and
-# wide enough for a via stack with its landings.
+# wide enough for a via stack with its landings. A window that an M5 strap
+# crosses grows by 0.8 um across instead: in run12's pre-route the three
+# nets that kept violations had pins between a VSS and a VDD strap, which
+# leave no M5 track between them, and a 0.4 um window held only one legal
+# M5 track on either side.
 set margin [expr {round(0.4 * $dbu)}]
+set strap_margin [expr {round(0.8 * $dbu)}]
+proc crosses_strap {x1 y1 x2 y2} {
+  foreach strap $::straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set widened 0
 set cut [expr {round(0.012 * $dbu)}]
 set least [expr {round(0.15 * $dbu)}]
 set die [$block getDieArea]
@@ -123,9 +156,16 @@ foreach net $trunk_nets {
   set net_windows {}
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
+    set wy1 [expr {max([row_edge [expr {$y1 - $margin}] down $row_base $row_height], [$die yMin])}]
+    set wy2 [expr {min([row_edge [expr {$y2 + $margin}] up $row_base $row_height], [$die yMax])}]
+    set across $margin
+    if {[crosses_strap [expr {$x1 - $margin}] $wy1 [expr {$x2 + $margin}] $wy2]} {
+      set across $strap_margin
+      incr widened
+    }
     lappend net_windows [list \
-      [expr {max($x1 - $margin, [$die xMin])}] [expr {max([row_edge [expr {$y1 - $margin}] down $row_base $row_height], [$die yMin])}] \
-      [expr {min($x2 + $margin, [$die xMax])}] [expr {min([row_edge [expr {$y2 + $margin}] up $row_base $row_height], [$die yMax])}]]
+      [expr {max($x1 - $across, [$die xMin])}] $wy1 \
+      [expr {min($x2 + $across, [$die xMax])}] $wy2]
   }
 
   # Two windows of one net that overlap or touch are cut apart halfway
@@ -276,28 +316,15 @@ foreach name {M2 M3 M4 M5} {
 set m5 [$tech findLayer M5]
 set strip [expr {round(0.024 * $dbu)}]
 set strap_blockages 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
-        continue
-      }
-      foreach {x1 x2} [list \
-        [expr {[$box xMin] - 2 * $strip}] [expr {[$box xMin] - $strip}] \
-        [expr {[$box xMax] + $strip}] [expr {[$box xMax] + 2 * $strip}]] {
-        lappend blockages [odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]]
-        incr strap_blockages
-      }
-    }
+foreach strap $straps {
+  lassign $strap sx1 sy1 sx2 sy2
+  foreach {x1 x2} [list [expr {$sx1 - 2 * $strip}] [expr {$sx1 - $strip}] \
+    [expr {$sx2 + $strip}] [expr {$sx2 + 2 * $strip}]] {
+    lappend blockages [odb::dbObstruction_create $block $m5 $x1 $sy1 $x2 $sy2]
+    incr strap_blockages
   }
 }
-if {!$strap_blockages} {
-  error "clock pre-route: no supply strap found on M5"
-}
-puts "clock pre-route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5 ($strap_blockages strips beside the M5 straps)"
+puts "clock pre-route: [llength $windows] pin windows ($widened widened beside M5 straps), [llength $blockages] blockages on M2 to M5 ($strap_blockages strips beside the M5 straps)"
 
 # other nets set aside
 # Signal and leaf clock nets are marked special for the pre-route, so that
