@@ -139,7 +139,47 @@ proc row_edge {y direction base height} {
   return [expr {$base + int($rows) * $height}]
 }
 
+# Two windows that overlap or touch are cut apart across the axis on which
+# their pins lie further apart, halfway between the pins, and each keeps at
+# least the given distance around its pin. The gap is 0.024 um, the least M4
+# and M5 width: the technology asks 0.072 um of M4 and M5 metal next to a
+# shape 0.025 um wide or more, and run10's pre-route left a via landing
+# 0.067 um from a gap 0.1 um wide that it could not move in five rounds.
+proc cut_apart {list_name i j pin_a pin_b keep} {
+  upvar $list_name list
+  set cut $::cut
+  lassign [lindex $list $i] ax1 ay1 ax2 ay2
+  lassign [lindex $list $j] bx1 by1 bx2 by2
+  if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} {
+    return 0
+  }
+  lassign $pin_a px1 py1 px2 py2
+  lassign $pin_b qx1 qy1 qx2 qy2
+  set x_gap [expr {max($qx1 - $px2, $px1 - $qx2)}]
+  set y_gap [expr {max($qy1 - $py2, $py1 - $qy2)}]
+  if {$x_gap >= $y_gap && $qx1 >= $px2} {
+    set middle [expr {($px2 + $qx1) / 2}]
+    lset list $i 2 [expr {min($ax2, max($middle - $cut, $px2 + $keep))}]
+    lset list $j 0 [expr {max($bx1, min($middle + $cut, $qx1 - $keep))}]
+  } elseif {$x_gap >= $y_gap} {
+    set middle [expr {($qx2 + $px1) / 2}]
+    lset list $j 2 [expr {min($bx2, max($middle - $cut, $qx2 + $keep))}]
+    lset list $i 0 [expr {max($ax1, min($middle + $cut, $px1 - $keep))}]
+  } elseif {$qy1 >= $py2} {
+    set middle [expr {($py2 + $qy1) / 2}]
+    lset list $i 3 [expr {min($ay2, max($middle - $cut, $py2 + $keep))}]
+    lset list $j 1 [expr {max($by1, min($middle + $cut, $qy1 - $keep))}]
+  } else {
+    set middle [expr {($qy2 + $py1) / 2}]
+    lset list $j 3 [expr {min($by2, max($middle - $cut, $qy2 + $keep))}]
+    lset list $i 1 [expr {max($ay1, min($middle + $cut, $py1 - $keep))}]
+  }
+  return 1
+}
+
 set windows {}
+set window_pins {}
+set window_nets {}
 foreach net $trunk_nets {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -171,41 +211,38 @@ foreach net $trunk_nets {
   # Two windows of one net that overlap or touch are cut apart halfway
   # between their pins, because a piece joining the two pins below M6 would
   # not lie within 1 um of either. A window keeps at least 0.15 um around its
-  # pin for the via landings. The gap is 0.024 um, the least M4 and M5
-  # width: the technology asks 0.072 um of M4 and M5 metal next to a shape
-  # 0.025 um wide or more, and run10's pre-route left a via landing 0.067 um
-  # from a gap 0.1 um wide that it could not move in five rounds.
+  # pin for the via landings.
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
-      lassign [lindex $net_windows $i] ax1 ay1 ax2 ay2
-      lassign [lindex $net_windows $j] bx1 by1 bx2 by2
-      if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} {
-        continue
-      }
-      lassign [lindex $boxes $i] px1 py1 px2 py2
-      lassign [lindex $boxes $j] qx1 qy1 qx2 qy2
-      set x_gap [expr {max($qx1 - $px2, $px1 - $qx2)}]
-      set y_gap [expr {max($qy1 - $py2, $py1 - $qy2)}]
-      if {$x_gap >= $y_gap && $qx1 >= $px2} {
-        set middle [expr {($px2 + $qx1) / 2}]
-        lset net_windows $i 2 [expr {min($ax2, max($middle - $cut, $px2 + $least))}]
-        lset net_windows $j 0 [expr {max($bx1, min($middle + $cut, $qx1 - $least))}]
-      } elseif {$x_gap >= $y_gap} {
-        set middle [expr {($qx2 + $px1) / 2}]
-        lset net_windows $j 2 [expr {min($bx2, max($middle - $cut, $qx2 + $least))}]
-        lset net_windows $i 0 [expr {max($ax1, min($middle + $cut, $px1 - $least))}]
-      } elseif {$qy1 >= $py2} {
-        set middle [expr {($py2 + $qy1) / 2}]
-        lset net_windows $i 3 [expr {min($ay2, max($middle - $cut, $py2 + $least))}]
-        lset net_windows $j 1 [expr {max($by1, min($middle + $cut, $qy1 - $least))}]
-      } else {
-        set middle [expr {($qy2 + $py1) / 2}]
-        lset net_windows $j 3 [expr {min($by2, max($middle - $cut, $qy2 + $least))}]
-        lset net_windows $i 1 [expr {max($ay1, min($middle + $cut, $py1 - $least))}]
-      }
+      cut_apart net_windows $i $j [lindex $boxes $i] [lindex $boxes $j] $least
     }
   }
   lappend windows {*}$net_windows
+  lappend window_pins {*}$boxes
+  foreach box $boxes {
+    lappend window_nets [$net getName]
+  }
+}
+
+# Windows of different trunk nets that overlap or touch are cut apart as
+# well, halfway between their pins but never into a pin. In run12 most of
+# the 24 trunk pieces that the rule check found joined two pins of one net
+# through the window of another net's pin that lay between them, such as
+# the input and output of one buffer.
+set order [lsort -integer -indices -index 0 $windows]
+set cross_cuts 0
+for {set k 0} {$k < [llength $order]} {incr k} {
+  set i [lindex $order $k]
+  for {set l [expr {$k + 1}]} {$l < [llength $order]} {incr l} {
+    set j [lindex $order $l]
+    if {[lindex $windows $j 0] > [lindex $windows $i 2]} {
+      break
+    }
+    if {[lindex $window_nets $i] eq [lindex $window_nets $j]} {
+      continue
+    }
+    incr cross_cuts [cut_apart windows $i $j [lindex $window_pins $i] [lindex $window_pins $j] 0]
+  }
 }
 
 # blockages
@@ -324,7 +361,7 @@ foreach strap $straps {
     incr strap_blockages
   }
 }
-puts "clock pre-route: [llength $windows] pin windows ($widened widened beside M5 straps), [llength $blockages] blockages on M2 to M5 ($strap_blockages strips beside the M5 straps)"
+puts "clock pre-route: [llength $windows] pin windows ($widened widened beside M5 straps, $cross_cuts cuts between nets), [llength $blockages] blockages on M2 to M5 ($strap_blockages strips beside the M5 straps)"
 
 # other nets set aside
 # Signal and leaf clock nets are marked special for the pre-route, so that
