@@ -158,9 +158,20 @@ Runs
      - 0
      -
      - ``run10.rst``
+   * - run12
+     - ``88d21a0``
+     - 2
+     - GDS, ECO, sign-off (``make signoff`` from a clean checkout): SIGNOFF PASS; clock report (trunk share) and rule check (24 trunk pieces) fail
+     - +51.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 13,619
+     - ``run12.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's and run7's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's and run12's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.
