@@ -225,10 +225,13 @@ foreach net $trunk_nets {
 }
 
 # Windows of different trunk nets that overlap or touch are cut apart as
-# well, halfway between their pins but never into a pin. In run12 most of
-# the 24 trunk pieces that the rule check found joined two pins of one net
-# through the window of another net's pin that lay between them, such as
-# the input and output of one buffer.
+# well, halfway between their pins, keeping 0.072 um around each pin. In
+# run12 most of the 24 trunk pieces that the rule check found joined two
+# pins of one net through the window of another net's pin that lay between
+# them, such as the input and output of one buffer. In run14 the cut came
+# up to the pins, and the pre-route left shorts and spacing faults between
+# the access vias' landings and the gap, on 16 nets.
+set keep_between [expr {round(0.072 * $dbu)}]
 set order [lsort -integer -indices -index 0 $windows]
 set cross_cuts 0
 for {set k 0} {$k < [llength $order]} {incr k} {
@@ -241,7 +244,7 @@ for {set k 0} {$k < [llength $order]} {incr k} {
     if {[lindex $window_nets $i] eq [lindex $window_nets $j]} {
       continue
     }
-    incr cross_cuts [cut_apart windows $i $j [lindex $window_pins $i] [lindex $window_pins $j] 0]
+    incr cross_cuts [cut_apart windows $i $j [lindex $window_pins $i] [lindex $window_pins $j] $keep_between]
   }
 }
 

@@ -235,7 +235,44 @@ the signal route kept its fixed wires: the rule check found 31 trunk pieces
 away from their pins on the routed database, against 189 in run7. Most join
 two pins of one net whose windows touched at a row edge without
 overlapping, and were therefore not cut apart. The cut now applies to
-touching windows too, which no run has yet tried.
+touching windows too.
+
+Two full runs followed, each with the fixes that the one before showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Pre-route changes
+     - Pre-route result
+     - Trunk pieces on the routed database
+   * - run10 (``436693a``)
+     - windows of one net cut apart where they overlap
+     - 253 of 257 nets fixed, 5 violations on 4 nets
+     - 31
+   * - run12 (``88d21a0``)
+     - also where they touch; gap 0.024 um; a 0.024 um strip 0.024 um off
+       each side of every M5 strap
+     - 254 of 257 fixed, 15 violations on 3 nets
+     - 24 (after the ECO)
+   * - run14 (``0504af7``)
+     - windows that an M5 strap crosses 0.8 um wide on each side; windows
+       of different nets cut apart up to their pins; trunk on BUFx12f
+     - 242 of 258 fixed, 52 violations on 16 nets
+     - 12 (before the ECO)
+
+In run12 the three nets left all had pins between a VSS and a VDD strap,
+which leave no M5 track between them. Most of run12's 24 pieces lay in
+fixed nets, at run10's places: two pins of one net 1.2 to 1.6 um apart
+joined through the window of another trunk net's pin between them (such as
+the input and output of one buffer), so the windows of different nets are
+now cut apart as well. That removed those joins, but with the cut reaching
+up to the pins, the router in run14 left 20 shorts and 32 spacing and
+end-of-line faults against blockage edges next to pins and against pins
+of set-aside nets, and 16 nets went to the signal route. The 12 pieces
+left in run14 are mostly short M5 steps (0.13 to 0.62 um) and pieces of
+those 16 nets (``clknet_0_reg_clk`` the longest, 2.4 um on M5). Keeping a
+little room around each pin in the cut between nets is the next change.
 
 Clock tree insertion
 --------------------
