@@ -271,8 +271,10 @@ up to the pins, the router in run14 left 20 shorts and 32 spacing and
 end-of-line faults against blockage edges next to pins and against pins
 of set-aside nets, and 16 nets went to the signal route. The 12 pieces
 left in run14 are mostly short M5 steps (0.13 to 0.62 um) and pieces of
-those 16 nets (``clknet_0_reg_clk`` the longest, 2.4 um on M5). Keeping a
-little room around each pin in the cut between nets is the next change.
+those 16 nets (``clknet_0_reg_clk`` the longest, 2.4 um on M5). The cut
+between nets now keeps 0.072 um around each pin (``b36d7c0``), first run in
+run15. run14's figures were read while it ran; the machine was replaced
+during its sign-off, and its reports were lost (``run14.rst``).
 
 Clock tree insertion
 --------------------

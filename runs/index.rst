@@ -169,6 +169,17 @@ Runs
      - 0
      - 13,619
      - ``run12.rst``
+   * - run14
+     - ``0504af7``
+     - 2
+     - GDS, ECO (``make signoff`` from a clean checkout); the machine was replaced during sign-off, no verdict; 12 trunk pieces on the routed database before the ECO
+     - +50.5 (ECO's own, before)
+     - 0
+     - +3.2 (ECO's own, after)
+     - 0
+     - 0
+     -
+     - ``run14.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
 after global routing, with estimated wires. run3's, run5's, run6's, run7's and run12's are sign-off's,
