@@ -364,6 +364,12 @@ The views do not model the following.
   layer's largest spacing (72 nm on M6 and M7) and ignores the design rule
   width, which closes the reserved tracks to it. It therefore plans no
   route over the block, and only the detailed router uses those tracks.
+- Hold inside the block is met at FF by +2.0 ps over the 8 ps hold
+  uncertainty in run12 (``runs/run12.rst``), with the clock port driven by a
+  BUFx2, as ``tynset_func.sdc`` drives every input. A top that drives ``clk`` with another
+  slew changes the block's own tree and its skew, so the block's inner
+  hold paths are to be timed flat at FF at the top, not only through the
+  models, which carry no inner paths.
 - ``tynset.v`` is no LVS netlist.
 - The grid's M6 and M7 via-stack pads lie 52 to 63 nm from the edge of a
   wire on the nearest reserved track. The KLayout deck asks 32 nm, and the
