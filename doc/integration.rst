@@ -365,7 +365,8 @@ The views do not model the following.
   width, which closes the reserved tracks to it. It therefore plans no
   route over the block, and only the detailed router uses those tracks.
 - Hold inside the block is met at FF by +2.0 ps over the 8 ps hold
-  uncertainty in run12 (``runs/run12.rst``), with the clock port driven by a
+  uncertainty in run12 and +4.0 ps in run15 (``runs/run12.rst``,
+  ``runs/run15.rst``), with the clock port driven by a
   BUFx2, as ``tynset_func.sdc`` drives every input. A top that drives ``clk`` with another
   slew changes the block's own tree and its skew, so the block's inner
   hold paths are to be timed flat at FF at the top, not only through the

@@ -260,6 +260,10 @@ Two full runs followed, each with the fixes that the one before showed:
        of different nets cut apart up to their pins; trunk on BUFx12f
      - 242 of 258 fixed, 52 violations on 16 nets
      - 12 (before the ECO)
+   * - run15 (``b36d7c0``)
+     - the cut between nets keeps 0.072 um around each pin
+     - 258 of 258 fixed, 0 violations
+     - 6 (before and after the ECO)
 
 In run12 the three nets left all had pins between a VSS and a VDD strap,
 which leave no M5 track between them. Most of run12's 24 pieces lay in
@@ -272,9 +276,16 @@ end-of-line faults against blockage edges next to pins and against pins
 of set-aside nets, and 16 nets went to the signal route. The 12 pieces
 left in run14 are mostly short M5 steps (0.13 to 0.62 um) and pieces of
 those 16 nets (``clknet_0_reg_clk`` the longest, 2.4 um on M5). The cut
-between nets now keeps 0.072 um around each pin (``b36d7c0``), first run in
-run15. run14's figures were read while it ran; the machine was replaced
-during its sign-off, and its reports were lost (``run14.rst``).
+between nets now keeps 0.072 um around each pin (``b36d7c0``). run14's
+figures were read while it ran; the machine was replaced during its
+sign-off, and its reports were lost (``run14.rst``).
+
+In run15 (``run15.rst``) the pre-route fixed every trunk net with no
+violation, and the signal route added no trunk piece: the six left are
+0.1 to 1.3 um long, on M4 and M5 (and one on M2), 2.4 to 4.4 um from their
+own nets' pins where measured. They are the pre-route router's own steps
+in places that no blockage covered; which window left them open was not
+read, so no further change is made.
 
 Clock tree insertion
 --------------------
@@ -390,6 +401,15 @@ segment), which by the Elmore estimate gains about a quarter of that
 segment's 11 ps and adds the same load to its driver (reasoned, not run).
 Wider M7 would cover reserved tracks. The trunk stays over its share, at
 about 142 ps in the what-if.
+
+run15 (``run15.rst``) is the first full run on BUFx12f. On its routed
+database the trunk took 148.4 ps: 87.1 ps of cells (85.9 in the what-if),
+51.7 ps of wire (47.0 in the what-if, on run10's placement and routes) and
+9.6 ps at the port. The wires took back most of what the smaller cells
+gained; this run's placement, tree and trunk routes differ from run10's,
+and which of them lengthened the wires was not read. After this third
+attempt on its share (four bands, two taps a band, the trunk's cells) the
+trunk stays over it and listed.
 
 ECO stage
 ---------

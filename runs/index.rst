@@ -180,9 +180,20 @@ Runs
      - 0
      -
      - ``run14.rst``
+   * - run15
+     - ``b36d7c0``
+     - 2
+     - GDS, ECO, sign-off (``make signoff`` from a clean checkout): SIGNOFF FAIL on one M2 corner-spacing marker, 27 checks pass; clock report (trunk and gate shares) and rule check (6 trunk pieces) fail
+     - +51.1
+     - 0
+     - +4.0
+     - 0
+     - 1 (routing)
+     - 13,609
+     - ``run15.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's, run7's and run12's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's and run15's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.

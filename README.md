@@ -9,51 +9,55 @@ mode and tolerances. The block is implemented flat on ASAP7 at 900 MHz (SS,
 0.63 V, 100 C) with eight `fakeram_256x64` macros, under the product's
 manufacturability rules.
 
-<img src="runs/run14_routed.png" width="120" alt="routed block, registers of each unit in colour">
+<img src="runs/run15_routed.png" width="120" alt="routed block, registers of each unit in colour">
 
-The picture is the routed block of run14 after its ECO: the row buffer in
+The picture is the routed block of run15 after its ECO: the row buffer in
 the west column, gamma and beta in the east column, the scalar unit and
 the hub between them, the lanes north and south.
 
 ## Targets and results
 
-The figures below are run12's (`runs/run12.rst`), a `make signoff` from a
-clean clone of commit `88d21a0` with the frozen RTL of commit `97418b8`,
-unless a row names another run. Its sign-off gave SIGNOFF PASS with 28
-checks; its clock report failed on the trunk's share of the insertion
-budget and its rule check on clock trunk pieces, so the block does not yet
-meet every target (see Closed and open). Timing is sign-off's, with
-parasitics extracted from the routed layout and 5% derates.
+The figures below are run15's (`runs/run15.rst`), a `make signoff` from a
+clean clone of commit `b36d7c0` with the frozen RTL of commit `97418b8`,
+unless a row names another run. Its sign-off gave SIGNOFF FAIL: 27 checks
+passed, and the routing check found one corner-spacing marker on M2 that
+the router had not reported. Its clock report failed on the trunk's and
+the gate's shares of the insertion budget and its rule check on six clock
+trunk pieces, so the block does not yet meet every target (see Closed and
+open). Timing is sign-off's, with parasitics extracted from the routed
+layout and 5% derates.
 
-Release 1.0 (tag `v1.0`) is the database of run6 (`runs/run6.rst`,
-commit `5e0115a`): SIGNOFF PASS, figures in `runs/signoff.csv` (commit
-`e76aa6b`), release note `doc/release.rst`.
+The last SIGNOFF PASS from a clean checkout is run12's (`runs/run12.rst`,
+commit `88d21a0`: setup +51.6 ps at SS, hold +2.0 ps at FF, 24 trunk
+pieces, trunk 151.3 ps). Release 1.0 (tag `v1.0`) is the database of run6
+(`runs/run6.rst`, commit `5e0115a`): SIGNOFF PASS, figures in
+`runs/signoff.csv` (commit `e76aa6b`), release note `doc/release.rst`.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| core clock, func setup | 1.111 ns at SS, FF and TT | worst slack +51.6 ps (SS) | met |
-| shift setup | 10 ns | worst slack +850.4 ps (SS) | met |
-| hold, func and shift | 8 ps uncertainty, no negative slack | +2.0 ps (FF), +25.4 ps at SS | met |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | worst slew 243.5 ps at SS against 320, capacitance 14.9 fF against 23.0 | met |
-| clk insertion delay | at most 350 ps | 289.7 ps at SS, 200.2 ps at FF | met |
-| clk skew | at most 80 ps | 38.8 ps at SS, 28.7 ps at FF | met |
-| reg_clk insertion and skew | 350 ps and 80 ps | 93.3 ps and 4.9 ps at SS (run6) | met |
-| clock budget split | trunk 130, branch 40, gate 35, local 110 ps | 151.3, 36.9, 24.2, 77.3 ps | missed (trunk), listed |
-| clock trunks on M6 and M7 | none below M6 apart from vias | 24 pieces on M2 to M5 away from pins (189 in run6) | missed, listed |
+| core clock, func setup | 1.111 ns at SS, FF and TT | worst slack +51.1 ps (SS) | met |
+| shift setup | 10 ns | worst slack +850.1 ps (SS) | met |
+| hold, func and shift | 8 ps uncertainty, no negative slack | +4.0 ps (FF), +25.9 ps at SS | met |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | worst slew 266.7 ps at FF, 259.7 at SS, against 320; capacitance 15.0 fF against 23.0 | met |
+| clk insertion delay | at most 350 ps | 282.2 ps at SS, 192.7 ps at FF | met |
+| clk skew | at most 80 ps | 33.9 ps at SS, 27.9 ps at FF | met |
+| reg_clk insertion and skew | 350 ps and 80 ps | 93.3 ps and 4.2 ps at SS | met |
+| clock budget split | trunk 130, branch 40, gate 35, local 110 ps | 148.4, 37.8, 37.2, 58.8 ps | missed (trunk, gate), listed |
+| clock trunks on M6 and M7 | none below M6 apart from vias | 6 pieces on M2 to M5 away from pins (24 in run12, 189 in run6) | missed, listed |
 | reserved M6 and M7 tracks | no block wire on them | none | met |
 | padding | one site beside every flop and 4-pin cell | no violation | met |
-| routing | no open, short or spacing fault | none | met |
+| routing | no open, short or spacing fault | 1 corner-spacing marker on M2 | missed, listed |
 | DRC | no class of error beyond a stock block's | none | met |
 | static IR drop | at most 3% per rail, 2 mW per macro | 1.47% on VDD (10.3 mV), 1.30% on VSS, ideal supplies at the M9 pins | met |
 | row rate at LANES = 2 | 1,024 cycles a 2,048-element row | `FIGURE row_cycles 1024` | met (bench) |
 | verdict after the last beat | at most 7 cycles | 4 cycles | met (bench) |
-| cells | about 48,000 as placed (an estimate) | 103,095 as placed | missed, listed |
+| cells | about 48,000 as placed (an estimate) | 102,991 as placed | missed, listed |
 | starting utilization | 52% | 52.00% | met |
 | outline | 1:4, die at most 36,200 um2 | 95.094 x 380.430 um (4.0006), 36,176.6 um2 | met |
-| SLVT share | at most 28% | 9.2% (9,440 of 103,095) | met |
+| SLVT share | at most 28% | 9.2% (9,440 of 102,991) | met |
 | scan shift of every chain | no mismatch | 8 chains, 0 mismatches | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
-| power | (no limit) | 64.7 mW over the workload at TT | recorded |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, routing fails (run12: SIGNOFF PASS, 28 checks) | missed, listed |
+| power | (no limit) | 64.6 mW over the workload at TT | recorded |
 
 ## Closed and open
 
@@ -64,9 +68,10 @@ synthesis to GDS with its floorplan, pins, power grid, manufacturability
 rules, scan stitching, designed clock trunk and its pre-route, shift-mode
 repair and ECO stage, the rule check, the clock report, the hand-off views
 with their read-back, and CI. run12, one `make signoff` from a clean
-checkout, passes sign-off (SIGNOFF PASS) with every check of the command,
-and its own checks pass the scan shift, the four-state simulation and the
-floorplan check.
+checkout of commit `88d21a0`, passed sign-off (SIGNOFF PASS) with every
+check of the command, and its own checks passed the scan shift, the
+four-state simulation and the floorplan check. run15, of the head's flow,
+passes the same own checks and every check of the command but routing.
 
 The RTL is frozen: `rtl/` is as it was at commit `97418b8`, and the
 freeze was declared at commit `ea5e2ef`. After it, an RTL change needs a
@@ -74,29 +79,32 @@ reason from a report, a review or a failing test.
 
 Open, each in `signoff/pending` with its figure:
 
-- The clock trunk takes 151.3 ps (run12) against its 130 ps share of the
-  insertion budget. The insertion itself (289.7 ps) and the skew are within
-  their limits. On run10's routed database the trunk was 95.6 ps of its
-  four BUFx16f stages, 46.3 ps of wire and 9.4 ps at the port; neither four
-  bands nor two taps per band shortened it, and a what-if of the trunk's
-  cells gave 142.3 ps on BUFx12f, which the flow now uses and which no full
-  run has yet measured (`runs/closure_fixes.rst`).
-- The rule check finds 24 pieces of clock nets above the leaf level on M2
-  to M5, away from their pins, on run12's routed database (189 in run6 and
-  run7). The detailed router has no per-net layer range, so the flow
-  routes the trunk nets first, with M2 to M5 blocked outside a window at
-  each pin, and keeps them as fixed wires (`flow/clock_preroute.tcl`).
-  run14 brought the count to 12 on its routed database before its ECO,
-  with 16 nets left to the signal route where the cut between windows of
-  different nets came up to their pins; the cut now keeps 0.072 um around
-  each pin (commit `b36d7c0`), not yet run.
+- Routing: run15's layout has one corner-spacing marker on M2 between a
+  signal net and a fixed trunk wire that the detailed router and the ECO's
+  route did not report. A scripted ECO round that reroutes the signal net
+  is the fix and is not yet written.
+- The clock trunk takes 148.4 ps against its 130 ps share of the
+  insertion budget, on BUFx12f (run12: 151.3 ps on BUFx16f); 87.1 ps are
+  its cells and 51.7 ps its wires. Neither four bands nor two taps per band
+  shortened it, and the smaller cells gained less than their what-if as the
+  wires grew (`runs/closure_fixes.rst`). run15's latest path also runs
+  through a free-sink root whose 37.2 ps exceed the gate level's 35 ps
+  share. The insertion itself (282.2 ps) and the skew are within their
+  limits.
+- The rule check finds 6 pieces of clock nets above the leaf level on M2
+  to M5, away from their pins, on run15's routed database (24 in run12,
+  189 in run6 and run7). The detailed router has no per-net layer range,
+  so the flow routes the trunk nets first, with M2 to M5 blocked outside a
+  window at each pin, and keeps them as fixed wires
+  (`flow/clock_preroute.tcl`); in run15 all 258 trunk nets were fixed with
+  no violation, and the six pieces are the pre-route's own short steps.
 - The block has about twice the cells that the requirements estimated.
 - run14 (`runs/run14.rst`), a `make signoff` from a clean clone of commit
   `0504af7`, reached its ECO's database, and the machine was replaced
   while its sign-off ran: it has no verdict and no kept reports.
 
 Known weaknesses that fail no check: the rule check admits short pieces
-within 1 um of a clock pin (about 438 um in all in run10, 678 um in run6, `doc/spec.rst`); the
+within 1 um of a clock pin (395 um in all in run15, 678 um in run6, `doc/spec.rst`); the
 grid's M6 and M7 via-stack pads stand 52 to 63 nm from a reserved track's
 wire, against 72 nm in the technology LEF's table for wide metal
 (`doc/integration.rst`, Limits); the global router plans no route over the
@@ -143,9 +151,10 @@ the database of the flow signed off instead if the ECO fails), then
 own checks on the signed-off database: scan shift through every chain, the
 four-state simulation, the clock report, the floorplan check and the rule
 check. It passes only on SIGNOFF PASS and a pass of every own check. It
-runs outside CI, for about 140 min on 12 threads on this machine (run12:
-137 min, of which the clock trunk pre-route took 17 min at 23 GB and the
-ECO's incremental reroutes 32 min), with 33 GB at detailed routing.
+runs outside CI, for about 140 min on 12 threads (run12: 137 min, of which
+the clock trunk pre-route took 17 min at 23 GB and the ECO's incremental
+reroutes 32 min), with 33 GB at detailed routing and up to 35 GB in the
+ECO's reroute. On a slower machine run15 took 290 min.
 
 Other targets: `make bench` (testbench under sign-off), `make vectors`,
 `make fourstate`, `make scan-sim`, `make scan-selftest`, `make formal`
