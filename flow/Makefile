@@ -272,11 +272,30 @@ eco:
 	  ECO_OUTPUT=$(ECO_OBJECTS)/eco_2_shift.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_2_shift
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_func ECO_MODE=func ECO_SDC=$(PROJECT_ROOT)/constraints/tynset_func.sdc \
 	  ECO_INPUT=$(ECO_OBJECTS)/eco_2_shift.odb ECO_PARASITICS=$(ECO_OBJECTS)/eco_2_shift \
-	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_3_func
+	  ECO_OUTPUT=$(ECO_OBJECTS)/eco_3_func.odb ECO_EXTRACTED=$(ECO_OBJECTS)/eco_3_func
+	$(SELF) eco_route REPAIR_INPUT=$(ECO_OBJECTS)/eco_3_func.odb ECO_CORES=$(ECO_CORES)
 	cp $(basename $(ECO_BASE)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 	$(ECO_ORFS) do-6_report do-gds
-	grep -h "^eco " $(ECO_LOGS)/eco_1_func.log $(ECO_LOGS)/eco_2_shift.log $(ECO_LOGS)/eco_3_func.log
+	grep -h "^eco \|^route_repair" $(ECO_LOGS)/eco_1_func.log $(ECO_LOGS)/eco_2_shift.log $(ECO_LOGS)/eco_3_func.log $(ECO_LOGS)/eco_4_route.log
+
+# The ECO's last round (flow/route_repair.tcl): the router's checker over
+# the die in strips, and a reroute of each signal net that a marker found
+# on three checker grids names. It writes the ECO's 6_1_fill.odb, and may be
+# run alone on a database given as REPAIR_INPUT.
+REPAIR_INPUT ?= $(ECO_OBJECTS)/eco_3_func.odb
+.PHONY: eco_route test_drc_markers
+eco_route:
+	@test -f $(REPAIR_INPUT) || { echo "eco_route: missing database $(REPAIR_INPUT)"; exit 1; }
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=eco_4_route \
+	  REPAIR_INPUT=$(REPAIR_INPUT) REPAIR_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPAIR_DIR=$(ECO_OBJECTS)/eco_4_route \
+	  REPAIR_SDC=$(PROJECT_ROOT)/constraints/tynset_func.sdc
+
+# The stage's reader of the checker's reports must fail on a report of
+# another form.
+test_drc_markers:
+	tclsh $(PROJECT_ROOT)/tests/cases/drc_markers_test.tcl
 
 # Study of the clock trunk pieces: the detailed router on the clock network
 # alone (STUDY_MODE=alone), or the flow's clock pre-route alone

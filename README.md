@@ -137,7 +137,9 @@ The test command is
     bash .ci/run
 
 which checks the tools, regenerates the vectors and compares them, runs the
-four-state Icarus simulation after reset and its self-test, runs
+four-state Icarus simulation after reset and its self-test, tests the
+route repair's reader of the router's reports on good and damaged reports,
+runs
 `signoff run signoff/tynset.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through global placement with its own checks, runs
 `signoff run --early` on the placed database, and runs the floorplan check.
@@ -146,7 +148,10 @@ The full sign-off is `make signoff`. It empties the flow folder, runs the
 flow from synthesis to GDS (`make -f flow/Makefile finish`, with the shift
 hold repair after the tree and after global routing), runs the ECO stage on
 the routed database (`make -f flow/Makefile eco`, its own extraction, with
-the database of the flow signed off instead if the ECO fails), then
+the database of the flow signed off instead if the ECO fails; its last
+round, `flow/route_repair.tcl`, runs the detailed router's checker over the
+die and reroutes each signal net that a marker found on three checker grids
+names, since the router's own count can miss a marker), then
 `signoff run signoff/tynset.toml -D variant=eco`, and then the project's
 own checks on the signed-off database: scan shift through every chain, the
 four-state simulation, the clock report, the floorplan check and the rule
@@ -161,6 +166,9 @@ Other targets: `make bench` (testbench under sign-off), `make vectors`,
 (the proof that mutant 14 is equivalent, with a broken case that must
 fail), `make views` (hand-off views with their read-back,
 `doc/integration.rst`), `make -f flow/Makefile place`, `cts`, `route`,
-`finish`, `eco`, `clock_report`, `rule_check`, `final_floorplan`, and
+`finish`, `eco`, `eco_route` (the route repair alone, on `REPAIR_INPUT`),
+`clock_report`, `rule_check`, `final_floorplan`, and
 `make -f flow/Makefile test_checks test_clock_report test_rule_check
-test_views` (the checks on damaged databases and views).
+test_views test_drc_markers` (the checks on damaged databases and views,
+and the route repair's reader of the checker's reports on damaged
+reports; the last runs in CI).
