@@ -247,52 +247,6 @@ foreach clock [all_clocks] {
 }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable
 
-# first tree level
-# The tree builder puts a root buffer of its own behind every root. Behind a
-# free buffer it is taken out, where it drives only tree buffers, and the
-# free buffer drives the next level itself. Behind a gate it stays, because
-# the gate drove that level about 20 ps slower than the buffer did.
-set collapsed 0
-dict for {root entry} $roots {
-  if {![string match clk_free_* $root]} continue
-  set net [lindex $entry 0]
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { lappend buffers [$iterm getInst] }
-  }
-  if {[llength $buffers] != 1} continue
-  set first [lindex $buffers 0]
-  set output [[$first findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  set leaves 0
-  foreach iterm $loads {
-    if {![string match clk* [[$iterm getInst] getName]]} { incr leaves }
-  }
-  if {$leaves} continue
-  [$first findITerm A] disconnect
-  [$first findITerm Y] disconnect
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbInst_destroy $first
-  odb::dbNet_destroy $output
-  incr collapsed
-}
-puts "clock tree: $collapsed root buffers taken out"
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-dict for {root entry} $roots {
-  lassign $entry net names
-  set registers {}
-  foreach name $names { lappend registers [get_pins $name] }
-  dict set roots $root [list $net $registers]
-}
-
 # arrival in ps at the slow corner
 proc latest {pin} {
   set time 0
@@ -313,6 +267,86 @@ proc group_latest {registers} {
   foreach pin $registers { set time [expr {max($time, [latest $pin])}] }
   return $time
 }
+
+# first tree level
+# The tree builder puts a root buffer of its own behind every root. Behind a
+# free buffer it is taken out, where it drives only tree buffers, and the
+# free buffer drives the next level itself. Behind a gate it stays, because
+# the gate drove that level about 20 ps slower than the buffer did. A free
+# buffer is the gate level of its sinks, and where it then took more than
+# free_share ps from its input to its latest load (cell and wire, estimated
+# at the slow corner), the root buffer is put back. In run15 every free
+# buffer drove the next level, and the one on its latest path took 37.2 ps
+# of the gate's 35 ps share routed; on run15's placement 45 of 47 took 33.4
+# to 47.7 ps in this estimate (runs/closure_fixes.rst, Free-sink roots).
+# The share is set 3 ps under the gate's, for what routing adds.
+set free_share 32.0
+set collapsed {}
+dict for {root entry} $roots {
+  if {![string match clk_free_* $root]} continue
+  set net [lindex $entry 0]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { lappend buffers [$iterm getInst] }
+  }
+  if {[llength $buffers] != 1} continue
+  set first [lindex $buffers 0]
+  set output [[$first findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set leaves 0
+  foreach iterm $loads {
+    if {![string match clk* [[$iterm getInst] getName]]} { incr leaves }
+  }
+  if {$leaves} continue
+  dict set collapsed $root [list [$first getName] [$first getMaster] [$first getLocation] [$output getName] $loads]
+  [$first findITerm A] disconnect
+  [$first findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set restored 0
+dict for {root entry} $collapsed {
+  lassign $entry name master location output_name loads
+  set start [latest [get_pins $root/A]]
+  set end 0
+  foreach iterm $loads {
+    set end [expr {max($end, [latest [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+  }
+  if {$end - $start <= $free_share} continue
+  set first [odb::dbInst_create $block $master $name]
+  set output [clock_net $output_name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$first findITerm A] connect [lindex [dict get $roots $root] 0]
+  [$first findITerm Y] connect $output
+  place $first {*}$location
+  puts [format "clock tree: root buffer %s put back behind %s (%.1f ps)" $name $root [expr {$end - $start}]]
+  incr restored
+}
+puts "clock tree: [expr {[dict size $collapsed] - $restored}] root buffers taken out, $restored put back"
+if {$restored} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+dict for {root entry} $roots {
+  lassign $entry net names
+  set registers {}
+  foreach name $names { lappend registers [get_pins $name] }
+  dict set roots $root [list $net $registers]
+}
+
 
 # gate sizes
 # Each gate takes the smallest size that keeps its output slew under 36 ps

@@ -411,6 +411,52 @@ and which of them lengthened the wires was not read. After this third
 attempt on its share (four bands, two taps a band, the trunk's cells) the
 trunk stays over it and listed.
 
+Free-sink roots
+---------------
+
+In run15 the latest path at SS ran through a free-sink root
+(``clk_free_4_6``), and the clock report put 37.2 ps of it in the gate
+level, against 35 ps: 28.8 ps of cell and 8.4 ps of wire. The tree
+builder puts a root buffer behind every root, and ``flow/clock_trunk.tcl``
+took it out behind each free buffer, so that the free buffer (BUFx16f)
+drove the next level itself: 8 tree buffers for groups of about 96 to 110
+registers, 16 for groups of about 128. On the latest path it drove
+42.2 fF.
+
+The script now measures each free buffer after taking its root buffer
+out, from its input to its latest load at SS with placement estimates, and
+puts the root buffer back where that exceeds 32 ps (the gate's 35 ps less
+3 ps for routing). On run15's placement (``make -f flow/Makefile cts``
+from run15's ``3_place.odb``, at commit ``b36d7c0`` plus this change, and
+the clock report on the tree's database, figures at SS in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root buffers taken out
+     - Delay buffers
+     - Insertion, skew
+     - Latest path: trunk, branch, gate, local
+   * - run15 (all taken out)
+     - 47
+     - 58
+     - 284.8, 31.2
+     - 147.7, 46.1, 25.9, 65.0
+   * - taken out where the free buffer stays within 32 ps
+     - 2 (45 put back, at 33.4 to 47.7 ps)
+     - 10
+     - 286.0, 28.9
+     - 147.6, 40.2, 25.4, 72.7
+
+With the root buffers back, the free groups need fewer delay buffers to
+meet the balance target (285.6 ps in both), so the tree has 3 cells fewer
+and the same insertion within 1.2 ps. The latest path at this stage runs
+through a gated group in both trees, and its branch share moves with it
+(run15's routed branch was 37.8 ps). Func setup after the tree's repair
+was +13.88 ps against +13.84 ps. Not yet routed: the next full run shows
+whether the gate level of the routed latest path stays within 35 ps.
+
 ECO stage
 ---------
 
