@@ -470,3 +470,19 @@ for the closing run. The ECO stage of ``make signoff`` now repairs hold to
 2 ps only, so that a round changes just what extraction shows failing, and
 runs at the sign-off thread count. The ECO has not yet finished a round on
 a routed database (``run5.rst``).
+
+Routing markers after the route
+-------------------------------
+
+run15's sign-off found one corner-spacing marker on M2 (19.7 nm against
+20 nm) between a signal net's end-of-route patch and a via enclosure on a
+fixed trunk wire, which the detailed router's own count (0) had missed in
+the main route and in the ECO's reroute. The ECO now ends with a route
+repair round (``flow/route_repair.tcl``): the router's checker runs over
+the die in strips on three checker grids whose steps share no factor, the
+markers found on all three are kept (the checker also reports false markers
+along its workers' edges), and each signal net that a kept marker names is
+rerouted with a routing obstruction over the marker's gap. On run15's ECO
+database it kept exactly that marker, rerouted one net, and the sign-off of
+the result passed (``run16.rst``). Why the router's count missed the patch
+was not read.

@@ -191,9 +191,20 @@ Runs
      - 1 (routing)
      - 13,609
      - ``run15.rst``
+   * - run16
+     - ``b36d7c0`` (run15's stages), ``085bde9`` (route repair round)
+     - 2
+     - run15's ECO database through the ECO's route repair round (1 marker found, 1 net rerouted, 0 left), GDS, sign-off: SIGNOFF PASS, 29 checks; clock report (trunk and gate shares) and rule check (6 trunk pieces) fail as in run15; not a clean ``make signoff``
+     - +51.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 13,609
+     - ``run16.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's and run15's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's and run16's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.

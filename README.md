@@ -11,18 +11,23 @@ manufacturability rules.
 
 <img src="runs/run15_routed.png" width="120" alt="routed block, registers of each unit in colour">
 
-The picture is the routed block of run15 after its ECO: the row buffer in
+The picture is the routed block of run15 after its ECO (run16 rerouted one
+net of it): the row buffer in
 the west column, gamma and beta in the east column, the scalar unit and
 the hub between them, the lanes north and south.
 
 ## Targets and results
 
-The figures below are run15's (`runs/run15.rst`), a `make signoff` from a
-clean clone of commit `b36d7c0` with the frozen RTL of commit `97418b8`,
-unless a row names another run. Its sign-off gave SIGNOFF FAIL: 27 checks
-passed, and the routing check found one corner-spacing marker on M2 that
-the router had not reported. Its clock report failed on the trunk's and
-the gate's shares of the insertion budget and its rule check on six clock
+The figures below are run16's (`runs/run16.rst`), unless a row names
+another run: run15's database (`runs/run15.rst`, a `make signoff` from a
+clean clone of commit `b36d7c0` with the frozen RTL of commit `97418b8`)
+taken through the ECO's new route repair round of commit `085bde9`, then
+signed off. run15's own sign-off gave SIGNOFF FAIL on one corner-spacing
+marker on M2 that the router had not reported; the round rerouted that one
+net, and the sign-off of run16 gave SIGNOFF PASS with every check of the
+command. run16 is not a clean `make signoff`: its stages before the round
+are run15's, unchanged. Its clock report fails on the trunk's and the
+gate's shares of the insertion budget and its rule check on six clock
 trunk pieces, so the block does not yet meet every target (see Closed and
 open). Timing is sign-off's, with parasitics extracted from the routed
 layout and 5% derates.
@@ -46,7 +51,7 @@ pieces, trunk 151.3 ps). Release 1.0 (tag `v1.0`) is the database of run6
 | clock trunks on M6 and M7 | none below M6 apart from vias | 6 pieces on M2 to M5 away from pins (24 in run12, 189 in run6) | missed, listed |
 | reserved M6 and M7 tracks | no block wire on them | none | met |
 | padding | one site beside every flop and 4-pin cell | no violation | met |
-| routing | no open, short or spacing fault | 1 corner-spacing marker on M2 | missed, listed |
+| routing | no open, short or spacing fault | none (run15 before the route repair round: 1 corner-spacing marker on M2) | met |
 | DRC | no class of error beyond a stock block's | none | met |
 | static IR drop | at most 3% per rail, 2 mW per macro | 1.47% on VDD (10.3 mV), 1.30% on VSS, ideal supplies at the M9 pins | met |
 | row rate at LANES = 2 | 1,024 cycles a 2,048-element row | `FIGURE row_cycles 1024` | met (bench) |
@@ -56,7 +61,7 @@ pieces, trunk 151.3 ps). Release 1.0 (tag `v1.0`) is the database of run6
 | outline | 1:4, die at most 36,200 um2 | 95.094 x 380.430 um (4.0006), 36,176.6 um2 | met |
 | SLVT share | at most 28% | 9.2% (9,440 of 102,991) | met |
 | scan shift of every chain | no mismatch | 8 chains, 0 mismatches | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, routing fails (run12: SIGNOFF PASS, 28 checks) | missed, listed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on run16's database (run15 before the round: SIGNOFF FAIL on routing; last clean `make signoff` with SIGNOFF PASS: run12) | met on run16; a clean `make signoff` of the head is still to run |
 | power | (no limit) | 64.6 mW over the workload at TT | recorded |
 
 ## Closed and open
@@ -70,8 +75,9 @@ repair and ECO stage, the rule check, the clock report, the hand-off views
 with their read-back, and CI. run12, one `make signoff` from a clean
 checkout of commit `88d21a0`, passed sign-off (SIGNOFF PASS) with every
 check of the command, and its own checks passed the scan shift, the
-four-state simulation and the floorplan check. run15, of the head's flow,
-passes the same own checks and every check of the command but routing.
+four-state simulation and the floorplan check. run16, run15's database
+through the route repair round, passed every check of the command
+(SIGNOFF PASS) and the same own checks.
 
 The RTL is frozen: `rtl/` is as it was at commit `97418b8`, and the
 freeze was declared at commit `ea5e2ef`. After it, an RTL change needs a
@@ -79,18 +85,23 @@ reason from a report, a review or a failing test.
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing: run15's layout has one corner-spacing marker on M2 between a
-  signal net and a fixed trunk wire that the detailed router and the ECO's
-  route did not report. A scripted ECO round that reroutes the signal net
-  is the fix and is not yet written.
+- No clean `make signoff` of the head has run yet: run16 took run15's
+  stages as they were and ran only the new route repair round and
+  sign-off. The round costs about 20 min of checking and, where it finds
+  a marker, a reroute whose first two iterations sweep the whole die
+  (55 min for one net in run16); on this machine a full run with it takes
+  about six hours. The clock tree change of commit `456ca05` (below) is
+  not yet in any routed run.
 - The clock trunk takes 148.4 ps against its 130 ps share of the
   insertion budget, on BUFx12f (run12: 151.3 ps on BUFx16f); 87.1 ps are
   its cells and 51.7 ps its wires. Neither four bands nor two taps per band
   shortened it, and the smaller cells gained less than their what-if as the
   wires grew (`runs/closure_fixes.rst`). run15's latest path also runs
   through a free-sink root whose 37.2 ps exceed the gate level's 35 ps
-  share. The insertion itself (282.2 ps) and the skew are within their
-  limits.
+  share; the tree now puts the tree builder's root buffer back behind such
+  roots (commit `456ca05`, insertion 286.0 ps and skew 28.9 ps at the tree
+  on run15's placement), not yet routed. The insertion itself (282.2 ps)
+  and the skew are within their limits.
 - The rule check finds 6 pieces of clock nets above the leaf level on M2
   to M5, away from their pins, on run15's routed database (24 in run12,
   189 in run6 and run7). The detailed router has no per-net layer range,
