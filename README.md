@@ -89,8 +89,9 @@ Open, each in `signoff/pending` with its figure:
   stages as they were and ran only the new route repair round and
   sign-off. The round costs about 20 min of checking and, where it finds
   a marker, a reroute whose first two iterations sweep the whole die
-  (55 min for one net in run16); on this machine a full run with it takes
-  about six hours. The clock tree change of commit `456ca05` (below) is
+  (55 min for one net in run16); on this machine a full run with it would
+  take about five and a half to six and a half hours (estimated from
+  run15's 290 min and run16's round, not run). The clock tree change of commit `456ca05` (below) is
   not yet in any routed run.
 - The clock trunk takes 148.4 ps against its 130 ps share of the
   insertion budget, on BUFx12f (run12: 151.3 ps on BUFx16f); 87.1 ps are
