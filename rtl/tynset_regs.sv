@@ -50,6 +50,8 @@ module tynset_regs #(
   logic cfg_pull_seen;
   logic stat_ack_seen;
   logic core_reset_seen;
+  logic [1:0] settle_q;
+  logic settled;
 
   access_state_t access_state;
   logic reg_ack_q;
@@ -123,6 +125,18 @@ module tynset_regs #(
     .q(core_reset_seen)
   );
 
+  // The synchronizers above read 0 for two edges after this side's reset, which would show the core
+  // out of reset and idle, so no push and no access starts until they have refilled.
+  always_ff @(posedge reg_clk) begin
+    if (reset) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_q[1];
+
   // address decode
   always_comb begin
     config_address = 1'b0;
@@ -170,7 +184,7 @@ module tynset_regs #(
 
   assign config_pending = push_pending_q | cfg_req_q | cfg_pull_seen;
 
-  assign start_access = (access_state == ACCESS_IDLE) & request_q;
+  assign start_access = (access_state == ACCESS_IDLE) & request_q & settled;
   assign config_write = start_access & write_q & config_address;
 
   // configuration registers
@@ -194,7 +208,7 @@ module tynset_regs #(
   end
 
   // configuration push
-  assign push_start = ~cfg_req_q & ~cfg_release_q & ~cfg_ack_seen & ~core_reset_seen & (push_pending_q | cfg_pull_seen);
+  assign push_start = settled & ~cfg_req_q & ~cfg_release_q & ~cfg_ack_seen & ~core_reset_seen & (push_pending_q | cfg_pull_seen);
   assign push_done = cfg_req_q & cfg_ack_seen;
   assign push_abandon = cfg_req_q & ~cfg_ack_seen & core_reset_seen;
 
@@ -259,7 +273,7 @@ module tynset_regs #(
       case (access_state)
         ACCESS_IDLE: begin
           // with the core in reset a write completes at once, because the core pulls the registers as it leaves reset
-          if (request_q) begin
+          if (start_access) begin
             if (write_q) begin
               if (config_address & ~core_reset_seen) begin
                 access_state <= ACCESS_CONFIG;
@@ -331,7 +345,7 @@ module tynset_regs #(
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
-          if (request_q & ~write_q) begin
+          if (start_access & ~write_q) begin
             reg_rdata_q <= (core_address & core_reset_seen) ? reset_value : local_value;
           end
         end
