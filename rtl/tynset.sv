@@ -40,6 +40,7 @@ module tynset #(
   logic stat_ack;
   core_status_t stat_data;
   core_config_t applied_config;
+  logic config_apply;
   logic config_ready;
 
   // ingress and row queue
@@ -180,6 +181,7 @@ module tynset #(
     .fault_pulse(fault_pulse),
     .illegal_pulse(illegal_pulse),
     .applied_config(applied_config),
+    .config_apply(config_apply),
     .config_ready(config_ready)
   );
 
@@ -193,6 +195,7 @@ module tynset #(
     .in_ready(in_ready),
     .in_data(in_data),
     .config_ready(config_ready),
+    .config_apply(config_apply),
     .applied_config(applied_config),
     .row_ready(row_ready),
     .param_ready(param_ready),

@@ -14,6 +14,7 @@ module tynset_core_link (
   input  logic fault_pulse,
   input  logic illegal_pulse,
   output tynset_pkg::core_config_t applied_config,
+  output logic config_apply,
   output logic config_ready
 );
 
@@ -131,6 +132,7 @@ module tynset_core_link (
   assign stat_ack = stat_ack_q;
   assign stat_data = stat_data_q;
   assign applied_config = config_q;
+  assign config_apply = apply;
   assign config_ready = config_ready_q;
 
 endmodule

@@ -11,6 +11,7 @@ module tynset_ingress #(
 
   // applied configuration
   input  logic config_ready,
+  input  logic config_apply,
   input  tynset_pkg::core_config_t applied_config,
 
   // row queue
@@ -397,8 +398,9 @@ module tynset_ingress #(
     end
   end
 
-  // the next beat is taken only if the west register will be free or can pass its data beat on,
-  // and a header only while enabled
+  // The next beat is taken only if the west register will be free or can pass its data beat on.
+  // A header is taken only while enabled, and not in the cycle after a configuration is applied,
+  // because in_ready is set before the new enable is seen.
   assign beat_valid_next = transfer | beat_hold;
   assign beat_header_next = transfer ? (beats_expected == 14'd0) : beat_header;
   assign row_discard_next = header_accept ? decoded_illegal : row_discard;
@@ -408,7 +410,7 @@ module tynset_ingress #(
     if (reset) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= config_ready & room_next & ((beats_expected_next != 14'd0) | applied_config.enable);
+      in_ready_q <= config_ready & room_next & ((beats_expected_next != 14'd0) | (applied_config.enable & ~config_apply));
     end
   end
 
