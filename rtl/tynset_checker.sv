@@ -22,7 +22,9 @@ module tynset_checker #(
   localparam int SUM_WIDTH = LANE_SUM_WIDTH + LEVELS + 1;
   localparam int THRESHOLD_WIDTH = 36;
   localparam int FIFO_DEPTH = 16;
-  localparam int QUEUE_DEPTH = VERDICT_QUEUE_DEPTH;
+  localparam int QUEUE_DEPTH = out_buffer_beats(LANES) + 1;
+  localparam int QUEUE_POINTER_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam int SENT_STAGES = VERDICT_DELAY - 1;
   localparam logic signed [SUM_WIDTH-1:0] SOFTMAX_TARGET = SUM_WIDTH'(1 << 24);
 
@@ -80,9 +82,9 @@ module tynset_checker #(
   verdict_t verdict;
 
   verdict_t queue [QUEUE_DEPTH];
-  logic [4:0] queue_write_pointer;
-  logic [4:0] queue_read_pointer;
-  logic [4:0] queue_count;
+  logic [QUEUE_POINTER_WIDTH-1:0] queue_write_pointer;
+  logic [QUEUE_POINTER_WIDTH-1:0] queue_read_pointer;
+  logic [QUEUE_COUNT_WIDTH-1:0] queue_count;
   verdict_t queue_head;
   logic queue_push;
   logic queue_pop;
@@ -274,12 +276,12 @@ module tynset_checker #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= (queue_write_pointer == 5'(QUEUE_DEPTH - 1)) ? '0 : queue_write_pointer + 5'd1;
+        queue_write_pointer <= (queue_write_pointer == QUEUE_POINTER_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_write_pointer + 1'b1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= (queue_read_pointer == 5'(QUEUE_DEPTH - 1)) ? '0 : queue_read_pointer + 5'd1;
+        queue_read_pointer <= (queue_read_pointer == QUEUE_POINTER_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : queue_read_pointer + 1'b1;
       end
-      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+      queue_count <= queue_count + QUEUE_COUNT_WIDTH'(queue_push) - QUEUE_COUNT_WIDTH'(queue_pop);
     end
   end
 
@@ -317,8 +319,8 @@ module tynset_checker #(
       lanes_agree: assert (check_valid[LANES - 1] == check_valid[0]);
       row_known: assert (~(fifo_pop & (fifo_count == 5'd0)));
       fifo_room: assert (~(fifo_push & ~fifo_pop & (fifo_count == 5'(FIFO_DEPTH))));
-      verdict_known: assert (~(queue_pop & (queue_count == 5'd0)));
-      queue_room: assert (~(queue_push & ~queue_pop & (queue_count == 5'(QUEUE_DEPTH))));
+      verdict_known: assert (~(queue_pop & (queue_count == '0)));
+      queue_room: assert (~(queue_push & ~queue_pop & (queue_count == QUEUE_COUNT_WIDTH'(QUEUE_DEPTH))));
     end
   end
 

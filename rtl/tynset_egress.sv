@@ -27,6 +27,9 @@ module tynset_egress #(
   import tynset_pkg::*;
 
   localparam int GROUPS = 8 / LANES;
+  localparam int BUFFER_BEATS = out_buffer_beats(LANES);
+  localparam int POINTER_WIDTH = $clog2(BUFFER_BEATS);
+  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
 
   // lane outputs registered at the hub
   logic group_valid;
@@ -40,11 +43,11 @@ module tynset_egress #(
   logic pack_push;
 
   // output buffer
-  logic [127:0] buffer_data [OUT_BUFFER_BEATS];
-  logic buffer_last [OUT_BUFFER_BEATS];
-  logic [3:0] buffer_write_pointer;
-  logic [3:0] buffer_read_pointer;
-  logic [4:0] buffer_used;
+  logic [127:0] buffer_data [BUFFER_BEATS];
+  logic buffer_last [BUFFER_BEATS];
+  logic [POINTER_WIDTH-1:0] buffer_write_pointer;
+  logic [POINTER_WIDTH-1:0] buffer_read_pointer;
+  logic [COUNT_WIDTH-1:0] buffer_used;
   logic buffer_empty;
 
   // output register
@@ -54,7 +57,7 @@ module tynset_egress #(
   logic load;
   logic pop;
   logic pop_q;
-  logic [4:0] credits;
+  logic [COUNT_WIDTH-1:0] credits;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -97,7 +100,7 @@ module tynset_egress #(
   end
 
   // output buffer
-  assign buffer_empty = buffer_used == 5'd0;
+  assign buffer_empty = buffer_used == '0;
 
   always_ff @(posedge clk) begin
     if (pack_push) begin
@@ -112,9 +115,9 @@ module tynset_egress #(
       buffer_read_pointer <= '0;
       buffer_used <= '0;
     end else begin
-      buffer_write_pointer <= buffer_write_pointer + 4'(pack_push);
-      buffer_read_pointer <= buffer_read_pointer + 4'(pop);
-      buffer_used <= buffer_used + 5'(pack_push) - 5'(pop);
+      buffer_write_pointer <= buffer_write_pointer + POINTER_WIDTH'(pack_push);
+      buffer_read_pointer <= buffer_read_pointer + POINTER_WIDTH'(pop);
+      buffer_used <= buffer_used + COUNT_WIDTH'(pack_push) - COUNT_WIDTH'(pop);
     end
   end
 
@@ -157,28 +160,28 @@ module tynset_egress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pop_q <= 1'b0;
-      credits <= 5'(OUT_BUFFER_BEATS);
+      credits <= COUNT_WIDTH'(BUFFER_BEATS);
     end else begin
       pop_q <= pop;
-      credits <= credits - 5'(read_issue) + 5'(pop_q);
+      credits <= credits - COUNT_WIDTH'(read_issue) + COUNT_WIDTH'(pop_q);
     end
   end
 
-  assign credit_available = credits != 5'd0;
+  assign credit_available = credits != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= out_valid_q | (credits != 5'(OUT_BUFFER_BEATS)) | pop_q;
+      busy <= out_valid_q | (credits != COUNT_WIDTH'(BUFFER_BEATS)) | pop_q;
     end
   end
 
   // buffer checks
   always_ff @(posedge clk) begin
     if (~reset) begin
-      buffer_room: assert (~(pack_push & ~pop & (buffer_used == 5'(OUT_BUFFER_BEATS))));
-      credits_bounded: assert (credits <= 5'(OUT_BUFFER_BEATS));
+      buffer_room: assert (~(pack_push & ~pop & (buffer_used == COUNT_WIDTH'(BUFFER_BEATS))));
+      credits_bounded: assert (credits <= COUNT_WIDTH'(BUFFER_BEATS));
     end
   end
 

@@ -56,6 +56,11 @@ module tynset_ingress #(
 
   localparam int GROUPS = 8 / LANES;
 
+  // at eight lanes the input stream is full, so a write that waits behind a read needs a third entry
+  localparam int HOLD_BEATS = (LANES == 8) ? 3 : 2;
+  localparam int INDEX_WIDTH = $clog2(HOLD_BEATS);
+  localparam int COUNT_WIDTH = $clog2(HOLD_BEATS + 1);
+
   // west register
   logic in_ready_q;
   logic transfer;
@@ -83,39 +88,41 @@ module tynset_ingress #(
   logic [15:0] header_length;
   logic [13:0] header_beats;
   logic [10:0] header_length_less;
-  logic length_legal;
-  logic header_row;
-  logic header_param;
-  logic header_illegal;
-  logic header_decoded;
+  logic [3:0] pin_op;
+  logic [15:0] pin_length;
+  logic pin_length_legal;
+  logic pin_row;
+  logic pin_param;
+  logic pin_illegal;
   logic decoded_row;
   logic decoded_param;
   logic decoded_illegal;
   logic header_accept;
+  logic [13:0] beats_now;
 
   // hold
-  logic [127:0] hold_data [2];
-  logic hold_param [2];
-  logic hold_beta [2];
-  logic hold_layernorm [2];
-  logic [1:0] hold_slot [2];
-  logic [7:0] hold_beat [2];
-  logic hold_last [2];
-  logic [3:0] hold_count [2];
-  logic hold_emitted [2];
-  logic hold_written [2];
-  logic hold_head;
-  logic [1:0] hold_used;
-  logic [1:0] hold_used_next;
-  logic hold_tail;
-  logic oldest_valid;
-  logic second_valid;
-  logic oldest;
-  logic second;
+  logic [127:0] hold_data [HOLD_BEATS];
+  logic hold_param [HOLD_BEATS];
+  logic hold_beta [HOLD_BEATS];
+  logic hold_layernorm [HOLD_BEATS];
+  logic [1:0] hold_slot [HOLD_BEATS];
+  logic [7:0] hold_beat [HOLD_BEATS];
+  logic hold_last [HOLD_BEATS];
+  logic [3:0] hold_count [HOLD_BEATS];
+  logic hold_emitted [HOLD_BEATS];
+  logic hold_written [HOLD_BEATS];
+  logic [INDEX_WIDTH-1:0] hold_head;
+  logic [COUNT_WIDTH-1:0] hold_used;
+  logic [COUNT_WIDTH-1:0] hold_used_next;
+  logic [INDEX_WIDTH-1:0] hold_tail;
+  logic hold_full;
+  logic [INDEX_WIDTH-1:0] hold_index [HOLD_BEATS];
+  logic hold_done [HOLD_BEATS];
+  logic [COUNT_WIDTH-1:0] pop_count;
 
   // gearbox
   logic gear_found;
-  logic gear_entry;
+  logic [INDEX_WIDTH-1:0] gear_entry;
   logic gear_allowed;
   logic emit;
   logic emit_last;
@@ -124,18 +131,19 @@ module tynset_ingress #(
 
   // writes
   logic write_found;
-  logic write_entry;
+  logic [INDEX_WIDTH-1:0] write_entry;
   logic write_done;
   logic [15:0] param_element [8];
-
-  logic oldest_done;
-  logic second_done;
-  logic pop_one;
-  logic pop_two;
 
   logic beat_valid_next;
   logic beat_header_next;
   logic row_discard_next;
+  logic next_row;
+  logic next_param;
+  logic next_illegal;
+  logic next_has_beats;
+  logic header_leaves_next;
+  logic data_follows;
   logic room_next;
 
   // a row-buffer write of beat j may proceed once pass two of the row two slots earlier, which
@@ -152,33 +160,20 @@ module tynset_ingress #(
 
   assign transfer = in_valid & in_ready;
 
-  // header decode
+  // header decode, at the pins for the kind and in the west register for the rest
+  assign pin_op = in_data[3:0];
+  assign pin_length = in_data[31:16];
+  assign pin_length_legal = (pin_length != 16'd0) & (pin_length <= 16'(MAX_LENGTH));
+  assign pin_row = pin_length_legal & ((pin_op == OP_SOFTMAX) | (pin_op == OP_LAYERNORM));
+  assign pin_param = pin_length_legal & ((pin_op == OP_GAMMA) | (pin_op == OP_BETA));
+  assign pin_illegal = ~pin_row & ~pin_param;
+
   assign header_op = beat_data[3:0];
   assign header_length = beat_data[31:16];
   assign header_beats = 14'((17'(header_length) + 17'd7) >> 3);
   assign header_length_less = 11'(header_length - 16'd1);
-  assign length_legal = (header_length != 16'd0) & (header_length <= 16'(MAX_LENGTH));
-  assign header_row = length_legal & ((header_op == OP_SOFTMAX) | (header_op == OP_LAYERNORM));
-  assign header_param = length_legal & ((header_op == OP_GAMMA) | (header_op == OP_BETA));
-  assign header_illegal = ~header_row & ~header_param;
 
-  // A header spends one cycle in the west register being decoded, so the load enable of the
-  // west register's data flops never waits for the length compare.
-  always_ff @(posedge clk) begin
-    decoded_row <= header_row;
-    decoded_param <= header_param;
-    decoded_illegal <= header_illegal;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      header_decoded <= 1'b0;
-    end else begin
-      header_decoded <= beat_valid & beat_header & ~beat_leave;
-    end
-  end
-
-  assign header_accept = beat_valid & beat_header & header_decoded
+  assign header_accept = beat_valid & beat_header
                        & (decoded_illegal | (decoded_row & row_ready) | (decoded_param & param_ready));
 
   assign row_accept = header_accept & decoded_row;
@@ -186,25 +181,36 @@ module tynset_ingress #(
   assign row_length = header_length[11:0];
   assign illegal_pulse = header_accept & decoded_illegal;
 
-  // hold occupancy
-  assign oldest = hold_head;
-  assign second = ~hold_head;
-  assign oldest_valid = hold_used != 2'd0;
-  assign second_valid = hold_used == 2'd2;
-  assign hold_tail = hold_used[0] ? second : oldest;
+  // hold occupancy, entries listed from the oldest
+  function automatic logic [INDEX_WIDTH-1:0] hold_wrap(input logic [INDEX_WIDTH:0] position);
+    if (position >= (INDEX_WIDTH + 1)'(HOLD_BEATS)) begin
+      hold_wrap = INDEX_WIDTH'(position - (INDEX_WIDTH + 1)'(HOLD_BEATS));
+    end else begin
+      hold_wrap = INDEX_WIDTH'(position);
+    end
+  endfunction
 
-  assign beat_push = beat_valid & ~beat_header & ~row_discard & ~hold_used[1];
-  assign beat_leave = beat_valid & (beat_header ? header_accept : (row_discard | ~hold_used[1]));
+  always_comb begin
+    for (int age = 0; age < HOLD_BEATS; age++) begin
+      hold_index[age] = hold_wrap((INDEX_WIDTH + 1)'(hold_head) + (INDEX_WIDTH + 1)'(age));
+    end
+  end
+
+  assign hold_full = hold_used == COUNT_WIDTH'(HOLD_BEATS);
+  assign hold_tail = hold_wrap((INDEX_WIDTH + 1)'(hold_head) + (INDEX_WIDTH + 1)'(hold_used));
+
+  assign beat_push = beat_valid & ~beat_header & ~row_discard & ~hold_full;
+  assign beat_leave = beat_valid & (beat_header ? header_accept : (row_discard | ~hold_full));
 
   // gearbox takes the oldest beat not yet sent to the lanes
   always_comb begin
     gear_found = 1'b0;
-    gear_entry = oldest;
-    if (oldest_valid & ~hold_param[oldest] & ~hold_emitted[oldest]) begin
-      gear_found = 1'b1;
-    end else if (second_valid & ~hold_param[second] & ~hold_emitted[second]) begin
-      gear_found = 1'b1;
-      gear_entry = second;
+    gear_entry = hold_head;
+    for (int age = HOLD_BEATS - 1; age >= 0; age--) begin
+      if ((COUNT_WIDTH'(age) < hold_used) & ~hold_param[hold_index[age]] & ~hold_emitted[hold_index[age]]) begin
+        gear_found = 1'b1;
+        gear_entry = hold_index[age];
+      end
     end
   end
 
@@ -215,12 +221,12 @@ module tynset_ingress #(
   // writes take the oldest beat not yet written
   always_comb begin
     write_found = 1'b0;
-    write_entry = oldest;
-    if (oldest_valid & ~hold_written[oldest]) begin
-      write_found = 1'b1;
-    end else if (second_valid & ~hold_written[second]) begin
-      write_found = 1'b1;
-      write_entry = second;
+    write_entry = hold_head;
+    for (int age = HOLD_BEATS - 1; age >= 0; age--) begin
+      if ((COUNT_WIDTH'(age) < hold_used) & ~hold_written[hold_index[age]]) begin
+        write_found = 1'b1;
+        write_entry = hold_index[age];
+      end
     end
   end
 
@@ -249,16 +255,25 @@ module tynset_ingress #(
   assign write_done = param_write_valid | (buffer_write_valid & buffer_write_grant);
 
   // release in order once sent to the lanes and written
-  assign oldest_done = oldest_valid
-                     & (hold_param[oldest] | hold_emitted[oldest] | (emit_last & (gear_entry == oldest)))
-                     & (hold_written[oldest] | (write_done & (write_entry == oldest)));
-  assign second_done = second_valid
-                     & (hold_param[second] | hold_emitted[second] | (emit_last & (gear_entry == second)))
-                     & (hold_written[second] | (write_done & (write_entry == second)));
-  assign pop_one = oldest_done;
-  assign pop_two = oldest_done & second_done;
+  always_comb begin
+    for (int entry = 0; entry < HOLD_BEATS; entry++) begin
+      hold_done[entry] = (hold_param[entry] | hold_emitted[entry] | (emit_last & (gear_entry == INDEX_WIDTH'(entry))))
+                       & (hold_written[entry] | (write_done & (write_entry == INDEX_WIDTH'(entry))));
+    end
+  end
 
-  assign hold_used_next = hold_used + 2'(beat_push) - 2'(pop_one) - 2'(pop_two);
+  always_comb begin
+    pop_count = '0;
+    for (int age = HOLD_BEATS - 1; age >= 0; age--) begin
+      if ((COUNT_WIDTH'(age) < hold_used) & hold_done[hold_index[age]]) begin
+        pop_count = pop_count + COUNT_WIDTH'(1);
+      end else begin
+        pop_count = '0;
+      end
+    end
+  end
+
+  assign hold_used_next = hold_used + COUNT_WIDTH'(beat_push) - pop_count;
 
   // west register
   always_ff @(posedge clk) begin
@@ -267,7 +282,7 @@ module tynset_ingress #(
       beat_header <= 1'b0;
     end else if (transfer) begin
       beat_valid <= 1'b1;
-      beat_header <= beats_expected == 14'd0;
+      beat_header <= beats_now == 14'd0;
     end else if (beat_leave) begin
       beat_valid <= 1'b0;
     end
@@ -281,16 +296,19 @@ module tynset_ingress #(
     if (~beat_hold) begin
       beat_data <= in_data;
       row_config <= applied_config;
+      decoded_row <= pin_row;
+      decoded_param <= pin_param;
+      decoded_illegal <= pin_illegal;
     end
   end
 
-  // framing
+  // framing, where a beat that transfers as its header is accepted is the row's first
+  assign beats_now = header_accept ? header_beats : beats_expected;
+
   always_comb begin
-    beats_expected_next = beats_expected;
-    if (header_accept) begin
-      beats_expected_next = header_beats;
-    end else if (transfer & (beats_expected != 14'd0)) begin
-      beats_expected_next = beats_expected - 14'd1;
+    beats_expected_next = beats_now;
+    if (transfer & (beats_now != 14'd0)) begin
+      beats_expected_next = beats_now - 14'd1;
     end
   end
 
@@ -325,14 +343,14 @@ module tynset_ingress #(
   // hold
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_head <= 1'b0;
+      hold_head <= '0;
       hold_used <= '0;
-      for (int e = 0; e < 2; e++) begin
-        hold_emitted[e] <= 1'b0;
-        hold_written[e] <= 1'b0;
+      for (int entry = 0; entry < HOLD_BEATS; entry++) begin
+        hold_emitted[entry] <= 1'b0;
+        hold_written[entry] <= 1'b0;
       end
     end else begin
-      hold_head <= hold_head ^ pop_one ^ pop_two;
+      hold_head <= hold_wrap((INDEX_WIDTH + 1)'(hold_head) + (INDEX_WIDTH + 1)'(pop_count));
       hold_used <= hold_used_next;
       if (emit_last) begin
         hold_emitted[gear_entry] <= 1'b1;
@@ -398,19 +416,29 @@ module tynset_ingress #(
     end
   end
 
-  // The next beat is taken only if the west register will be free or can pass its data beat on.
+  // The next beat is taken only if the west register will be free, can pass its data beat on, or
+  // holds a header that will be accepted. row_ready and param_ready can only rise while a header
+  // waits, so their present values are safe for the next cycle.
+  assign beat_valid_next = transfer | beat_hold;
+  assign beat_header_next = transfer ? (beats_now == 14'd0) : beat_header;
+  assign row_discard_next = header_accept ? decoded_illegal : row_discard;
+  assign next_row = transfer ? pin_row : decoded_row;
+  assign next_param = transfer ? pin_param : decoded_param;
+  assign next_illegal = transfer ? pin_illegal : decoded_illegal;
+  assign next_has_beats = transfer ? (pin_length != 16'd0) : (header_length != 16'd0);
+  assign header_leaves_next = next_illegal | (next_row & row_ready) | (next_param & param_ready);
+  assign room_next = ~beat_valid_next
+                   | (beat_header_next ? header_leaves_next : (row_discard_next | (hold_used_next != COUNT_WIDTH'(HOLD_BEATS))));
+
   // A header is taken only while enabled, and not in the cycle after a configuration is applied,
   // because in_ready is set before the new enable is seen.
-  assign beat_valid_next = transfer | beat_hold;
-  assign beat_header_next = transfer ? (beats_expected == 14'd0) : beat_header;
-  assign row_discard_next = header_accept ? decoded_illegal : row_discard;
-  assign room_next = ~beat_valid_next | (~beat_header_next & (row_discard_next | ~hold_used_next[1]));
+  assign data_follows = (beat_valid_next & beat_header_next) ? next_has_beats : (beats_expected_next != 14'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= config_ready & room_next & ((beats_expected_next != 14'd0) | (applied_config.enable & ~config_apply));
+      in_ready_q <= config_ready & room_next & (data_follows | (applied_config.enable & ~config_apply));
     end
   end
 
@@ -420,7 +448,14 @@ module tynset_ingress #(
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= beat_valid | (hold_used != 2'd0) | (beats_expected != 14'd0);
+      busy <= beat_valid | (hold_used != '0) | (beats_expected != 14'd0);
+    end
+  end
+
+  // the west register is free or emptied at every transfer
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      west_register_free: assert (~(transfer & beat_valid & ~beat_leave));
     end
   end
 

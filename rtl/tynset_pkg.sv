@@ -7,8 +7,13 @@ package tynset_pkg;
   localparam logic [3:0] OP_BETA = 4'd3;
 
   localparam int MAX_LENGTH = 2048;
-  localparam int OUT_BUFFER_BEATS = 16;
-  localparam int VERDICT_QUEUE_DEPTH = OUT_BUFFER_BEATS + 1;
+
+  // The output buffer covers the round trip of about 21 cycles from a pass-two read to the return
+  // of its credit, at the read rate of the lane count. The verdict queue holds one more row end.
+  function automatic int out_buffer_beats(input int lanes);
+    out_buffer_beats = (lanes == 8) ? 32 : 16;
+  endfunction
+
   localparam int VERDICT_DELAY = 4;
 
   localparam logic [15:0] BF16_NAN = 16'h7FC0;
