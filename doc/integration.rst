@@ -87,15 +87,18 @@ completes a transfer while its domain is in reset.
 Register port
 -------------
 
-The register port runs on ``reg_clk`` with a four-phase ``reg_req`` and
-``reg_ack`` handshake, with 2.5 ns of input and output delay. A write
+The register port runs on ``reg_clk``. The host raises ``reg_req`` and
+keeps it high until ``reg_ack``, which is high for one cycle per transfer,
+and a ``reg_req`` still high after a transfer starts the next access. Its
+ports have 2.5 ns of input and output delay. A write
 reaches the core through a handshake crossing and applies to every row
 header accepted after it, as the interface's register map describes.
 
 Fault output
 ------------
 
-``fault_valid`` pulses once for every checked row, and ``fault_error`` is
+``fault_valid`` pulses once for every row checked with fault reporting
+set, and ``fault_error`` is
 valid with it. The pulse leaves exactly four ``clk`` cycles after the
 transfer of the row's last output beat, within the seven that the
 requirements allow. Both outputs are driven by flops at the south edge and

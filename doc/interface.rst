@@ -128,6 +128,9 @@ Ports
 In functional operation ``scan_en`` and ``scan_mode`` are low, and
 ``scan_out`` is then constant low.
 
+The crossings and the reset rules below are specified for ``reg_clk``
+between 1/18 and 1.19 times the frequency of ``clk``.
+
 Streams
 -------
 
@@ -135,7 +138,8 @@ A beat transfers on a rising ``clk`` edge at which valid and ready are both
 high. Element ``k`` of a beat is in bits ``16k+15`` to ``16k``, and element
 0 comes first in the row. A row is a header beat followed by
 ``ceil(length/8)`` data beats. Unused elements of a last beat are ignored on
-input and are zero on output.
+input and are zero on output. ``in_valid``, once high, stays high with
+``in_data`` steady until the beat transfers, as on the output.
 
 Header
 ~~~~~~
@@ -174,15 +178,19 @@ output. ``out_valid``, once high, stays high with ``out_data`` and
 ``out_last`` steady until the beat transfers.
 
 The input stream may be throttled by ``in_ready`` at any beat. A parameter
-row is held at its header until every earlier layer-normalization row has
-left pass two, and a header is not accepted while MODE.enable is 0.
+row's header transfers, and ``in_ready`` then stays low until every earlier
+layer-normalization row has left pass two. A header is not accepted while
+MODE.enable is 0, and the beats of a row whose header was accepted are
+still taken.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With ``in_valid`` and ``out_ready`` held high, back-to-back 2,048-element
-rows leave every ``2048/LANES`` cycles (512 at ``LANES = 4``), measured
-between the transfers of consecutive last beats. Shorter rows are not
+rows leave every ``2048/LANES`` cycles at ``LANES = 2`` and 4 (512 at
+``LANES = 4``), and every 257 cycles at ``LANES = 8``, where each header
+takes a cycle of the full input stream. The interval is measured between
+the transfers of consecutive last beats. Shorter rows are not
 rate-limited by this figure, because each row's statistics must be complete
 before its pass two starts.
 
@@ -201,7 +209,8 @@ Register port
 A transfer completes on a rising ``reg_clk`` edge at which ``reg_req`` and
 ``reg_ack`` are both high. The host holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` steady while ``reg_req`` is high, and ``reg_rdata`` is valid
-in the transfer cycle. ``reg_ack`` is high for one cycle per transfer. If
+in the transfer cycle. The host keeps ``reg_req`` high until ``reg_ack``,
+unless ``reg_rst_n`` falls. ``reg_ack`` is high for one cycle per transfer. If
 ``reg_req`` is still high after a transfer, the next access starts. The
 number of cycles to the transfer depends on the access, and the host must
 not assume one.
@@ -267,7 +276,16 @@ Registers
 
 Unused bits read as zero. A read of an unmapped address returns zero, and
 a write to it, or to a read-only register, is acknowledged and ignored. The
-counters wrap at 2^32.
+counters wrap at 2^32. FAULT_COUNT counts a failing checked row with its
+verdict, whether reported or not, and ILLEGAL_COUNT counts an illegal
+header as it is decoded, before its beats.
+
+STATUS[1] reads 1 for rows in flight: from the transfer of any header until
+the row's last beat has left on the output (softmax and layer
+normalization), been written (parameters) or been discarded (illegal rows).
+The core sees each of these events two ``clk`` cycles late, and a pending
+verdict does not count. STATUS[2] is sampled on the register side one
+``reg_clk`` cycle before the read's transfer.
 
 A read of ID, MODE, EPSILON or a tolerance is answered from the register
 side. A read of STATUS or a counter requests a status transfer from the
@@ -329,17 +347,19 @@ its clock, and both clocks must run during reset.
        low from the second edge after the pin falls. After release the core
        requests a configuration transfer, which carries the register values,
        and ``in_ready`` stays low until it has completed. The registers keep
-       their values.
+       their values. Gamma and beta keep their values, except the channels
+       of a parameter row that the reset cuts short, which are undefined.
    * - ``reg_rst_n`` alone
      - the registers return to reset values, and an access in progress is
        abandoned without ``reg_ack``. ``reg_ack`` is low from the second edge
        after the pin falls. After release the register side sends a
-       configuration transfer with the reset values, which applies to every
-       header accepted after it. Rows already accepted, and the core's
-       counters, are unchanged.
+       configuration transfer with the reset values, which the core has
+       applied within five ``reg_clk`` cycles and then four ``clk`` cycles
+       after the pin rises, and which applies to every header accepted after
+       it. Rows already accepted, and the core's counters, are unchanged.
 
 In both cases no port completes a transfer while its domain is in reset,
-and an access in the first cycle after a reset ends is handled normally
+and an access in any cycle after the pin rises is handled normally
 (``in_ready`` rises once the configuration transfer has completed).
 
 Scan
