@@ -47,27 +47,12 @@ dict for {corner file} $spef_files {
 }
 
 # slack per corner
-# The functional mode gives scan_in the 4 ns shift budget, and the SI pins
-# are still timed against the core clock there. No repair can meet that, so
-# those paths are reported on their own and left out of setup repair.
-set exempt {}
-if {$mode eq "func"} {
-  set exempt [get_ports scan_in*]
-}
-set exempt_names [lmap port $exempt {get_full_name $port}]
-
-proc starts_exempt {path_end} {
-  set start [lindex [[$path_end path] pins] end]
-  return [expr {[get_full_name $start] in $::exempt_names}]
-}
-
 proc worst_slack {corner delay} {
-  foreach path_end [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-    if {$delay eq "min" || ![starts_exempt $path_end]} {
-      return [format %.1f [expr {[$path_end slack] * 1e12}]]
-    }
+  set path_end [lindex [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    return INF
   }
-  return INF
+  return [format %.1f [expr {[$path_end slack] * 1e12}]]
 }
 
 proc slack_table {} {
@@ -87,15 +72,6 @@ proc print_slacks {when table} {
 
 set before [slack_table]
 print_slacks before $before
-if {[llength $exempt]} {
-  foreach corner $::env(CORNERS) {
-    set path_end [lindex [find_timing_paths -scenes $corner -from $exempt -path_delay max -sort_by_slack] 0]
-    if {$path_end ne ""} {
-      puts "eco $mode $corner: setup from scan_in [format %.1f [expr {[$path_end slack] * 1e12}]] ps, left out"
-    }
-  }
-  set_false_path -setup -from $exempt
-}
 
 # cells as found
 proc cell_state {instance} {
