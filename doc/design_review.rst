@@ -82,7 +82,8 @@ First review
      - A drop of ``out_ready`` loses the beats still in flight between the
        row-buffer read and the output register.
      - serious
-     - A 16-beat output buffer, and reads issued only against free slots.
+     - An output buffer of 16 beats (32 at ``LANES = 8``), and reads
+       issued only against free slots.
      - ``stalls`` (random and long ``out_ready`` stalls at full rate).
    * - R9
      - With ``out_ready`` registered, the output carries at most one beat
@@ -141,7 +142,7 @@ First review
      - A one-beat ingress hold loses a cycle when a write waits behind a
        read.
      - minor
-     - The ingress holds two beats.
+     - The ingress holds two beats (three at ``LANES = 8``).
      - ``workload`` row rate.
    * - R18
      - The register port had no mode register.
@@ -188,7 +189,8 @@ Second review
        output register, one more row end than a queue sized to the buffer
        holds.
      - serious
-     - The verdict queue has 17 entries for the 16-beat buffer.
+     - The verdict queue has one entry more than the output buffer (17,
+       or 33 at ``LANES = 8``).
      - ``stalls`` (a long stall on one-beat rows).
    * - S4
      - An asynchronously asserted reset changes the gated handshake outputs
