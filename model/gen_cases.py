@@ -22,6 +22,7 @@ from tynset_model import (
     Tynset,
     bf16,
     is_special,
+    layernorm_row,
     pack_elements,
     value_of,
 )
@@ -46,10 +47,10 @@ NEGATIVE_NAN = 0xFFFF
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes=LANES):
         self.name = name
         self.random = random.Random(seed)
-        self.model = Tynset(LANES)
+        self.model = Tynset(lanes)
         self.stimulus = []
 
     # random values, drawn with random() alone so the sequence is stable
@@ -581,6 +582,31 @@ def workload_case(case):
         case.row(LAYERNORM, case.normal(2048, 0.0, 1.0), fault=False)
 
 
+def first_write_case(case):
+    # each write is replayed alone, in the first cycle after a reset
+    values = [bf16(Fraction(value)) for value in (-2.25, 8.5, 1.0, 6.0, -0.5, 7.25)]
+    for address, data, default in ((ADDR_MODE, 0x3, 0x7), (ADDR_EPSILON, 0x432C, DEFAULT_EPSILON)):
+        case.write(address, data)
+        case.row(GAMMA, [0x3F80] * 6)
+        case.row(BETA, [0x0000] * 6)
+        row = case.row(LAYERNORM, values, fault=False)
+        case.row(SOFTMAX, case.uniform(16, -4.0, 4.0), fault=False)
+        case.write(address, default)
+    assert row["result"]["outputs"][0] != layernorm_row(values, [0x3F80] * 6, [0x0000] * 6, DEFAULT_EPSILON, LANES)["outputs"][0]
+
+
+def rate8_case(case):
+    case.read(ADDR_ID, 0x544E0108)
+    case.load_parameters()
+    for operations in ([SOFTMAX] * 8, [LAYERNORM] * 8, [SOFTMAX, LAYERNORM] * 4):
+        for operation in operations:
+            if operation == SOFTMAX:
+                case.row(SOFTMAX, case.normal(2048, 0.0, 2.0), fault=False)
+            else:
+                case.row(LAYERNORM, case.normal(2048, 0.0, 1.0), fault=False)
+        case.drain()
+
+
 CASES = (
     ("softmax", 1, softmax_case),
     ("layernorm", 2, layernorm_case),
@@ -591,7 +617,11 @@ CASES = (
     ("short_rows", 7, short_rows_case),
     ("three_rows", 8, three_rows_case),
     ("workload", 9, workload_case),
+    ("first_write", 10, first_write_case),
+    ("rate8", 11, rate8_case),
 )
+
+CASE_LANES = {"rate8": 8}
 
 
 def main():
@@ -600,7 +630,7 @@ def main():
     print(f"{'case':12} {'softmax':>7} {'lnorm':>5} {'param':>5} {'illegal':>7} {'stim':>6} {'out':>6} "
           f"{'verdict':>7} {'faults':>6} {'max |sum-1|':>12} {'max |sum|/n':>12}")
     for name, seed, build in CASES:
-        case = Case(name, seed)
+        case = Case(name, seed, CASE_LANES.get(name, LANES))
         build(case)
         stimulus, outputs, verdicts = case.save(directory)
         kinds, softmax_error, layernorm_error = case.summary()
