@@ -65,6 +65,7 @@
       "+test=stalls",
       "+test=core_reset",
       "+test=reg_reset",
+      "+test=reset_both",
       "+test=regs",
       "+test=workload"
     ],

@@ -101,7 +101,13 @@ module tynset_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // sign-off builds the design at its own LANES, so only a build that defines
+  // BENCH_LANES (make bench-lanes8) sets the parameter
+`ifdef BENCH_LANES
+  tynset #(.LANES(`BENCH_LANES)) dut (
+`else
   tynset dut (
+`endif
     .clk,
     .rst_n,
     .reg_clk,
@@ -187,9 +193,13 @@ module tynset_tb;
 
   // failure
   int cycle = 0;
+  bit failed = 1'b0;
 
+  // $finish takes effect at the end of the time step, so the caller runs on
+  // until its next wait and must not print a pass meanwhile
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s: %s (at %0.3f ns, clk cycle %0d)", test_name, reason, $realtime, cycle);
+    if (!failed) $display("BENCH FAIL %s: %s (at %0.3f ns, clk cycle %0d)", test_name, reason, $realtime, cycle);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -450,6 +460,12 @@ module tynset_tb;
   int reg_transfers = 0;
   logic [31:0] reg_transfer_data;
 
+  int row_end_cycle [ROWS];
+  int header_cycle = 0;
+  bit steady_output = 1'b0;
+  int steady_breaks = 0;
+  string steady_first = "";
+
   int row_q [$];
   int row_mask_q [$];
   int row_low_q [$];
@@ -532,16 +548,27 @@ module tynset_tb;
     int low;
     int high;
     bit off_case;
+    bit old_enabled;
+    bit new_enabled;
     beats_accepted++;
+
+    // a header takes the acknowledged configuration, or the one being written, and only one with enable set
+    old_enabled = core_config.mode[0];
+    new_enabled = config_two && core_config_alt.mode[0];
+    if (stim_role[index] inside {ROLE_ROW_HEADER, ROLE_PARAM_HEADER, ROLE_ILLEGAL_HEADER} && !old_enabled && !new_enabled)
+      fail($sformatf("%s stimulus word %0d: header transferred while the core's MODE %0h%s has enable 0", case_name, index,
+                     core_config.mode, config_two ? $sformatf(" (MODE %0h being written)", core_config_alt.mode) : ""));
+
     case (stim_role[index])
       ROLE_ROW_HEADER: begin
         r = stim_row[index];
+        header_cycle = cycle;
         mask = 0;
         low = 1;
         high = 0;
         off_case = 1'b0;
-        row_outcome(r, core_config, mask, low, high, off_case);
-        if (config_two) row_outcome(r, core_config_alt, mask, low, high, off_case);
+        if (old_enabled) row_outcome(r, core_config, mask, low, high, off_case);
+        if (new_enabled) row_outcome(r, core_config_alt, mask, low, high, off_case);
         row_q.push_back(r);
         row_mask_q.push_back(mask);
         row_low_q.push_back(low);
@@ -573,6 +600,7 @@ module tynset_tb;
     beats_out++;
     beat_in_row++;
     if (beat_in_row == row_beats[r]) begin
+      row_end_cycle[r] = cycle;
       verdict_due.push_back(cycle + VERDICT_DELAY);
       verdict_mask.push_back(row_mask_q[0]);
       verdict_start.push_back(cycle);
@@ -660,6 +688,11 @@ module tynset_tb;
                            hold_beat[128], hold_beat[127:0], out_last, out_data));
         end
         if (out_valid && owed_beats == 0) fail("out_valid with no output beat owed");
+        if (steady_output && beat_in_row != 0 && !out_valid) begin
+          if (steady_breaks == 0)
+            steady_first = $sformatf("row %0d after %0d of %0d beats", row_q[0], beat_in_row, row_beats[row_q[0]]);
+          steady_breaks++;
+        end
         if (out_valid && out_ready) check_output_beat();
         hold_valid = out_valid && !out_ready;
         hold_beat = {out_last, out_data};
@@ -1311,6 +1344,219 @@ module tynset_tb;
     check_registers(CONFIG_RESET, "registers after both resets");
   endtask
 
+  // resets in either order, or one alone, then a write in the first reg_clk
+  // cycle after the last release and the rows behind it at once
+  localparam int ORDER_REG_FIRST = 0;
+  localparam int ORDER_CORE_FIRST = 1;
+  localparam int ORDER_CORE_ALONE = 2;
+  localparam int ORDER_REG_ALONE = 3;
+
+  task automatic find_write(input logic [5:0] address, output int index, output int last);
+    index = -1;
+    for (int i = 0; i < stim_end && index < 0; i++)
+      if (stim_mem[i][159:156] == KIND_WRITE && stim_mem[i][133:128] == address) index = i;
+    if (index < 0) fail($sformatf("case %s has no write to address %02h", case_name, address));
+    last = index + 1;
+    while (last < stim_end && stim_mem[last][159:156] != KIND_WRITE) last++;
+  endtask
+
+  task automatic write_after_reset(input int order, input logic [5:0] address, input int lead, input int low_cycles, input int gap);
+    string orders [4] = '{"register port first", "core first", "core alone", "register port alone"};
+    int index;
+    int last;
+    int fall_cycle;
+    int second_fall;
+    int first_rise;
+    int second_rise;
+    int request_cycle;
+    int ack_cycle;
+    logic [31:0] ignored;
+    bit done;
+    string name;
+
+    name = address == ADDR_MODE ? "MODE" : "EPSILON";
+    find_write(address, index, last);
+    if (reg_file.mode != CONFIG_RESET.mode) reg_write_check(ADDR_MODE, register_value(CONFIG_RESET, ADDR_MODE));
+    if (reg_file.epsilon != CONFIG_RESET.epsilon) reg_write_check(ADDR_EPSILON, register_value(CONFIG_RESET, ADDR_EPSILON));
+    repeat (3) reg_tick();
+
+    // resets
+    second_fall = -1;
+    second_rise = -1;
+    case (order)
+      ORDER_CORE_ALONE: begin
+        core_reset_pin(1'b0);
+        fall_cycle = cycle;
+        repeat (low_cycles) clk_tick();
+        core_reset_pin(1'b1);
+        first_rise = cycle;
+      end
+      ORDER_REG_ALONE: begin
+        reg_reset_pin(1'b0);
+        fall_cycle = cycle;
+        repeat (low_cycles) clk_tick();
+        reg_reset_pin(1'b1);
+        first_rise = cycle;
+        wait_reg_release();
+      end
+      default: begin
+        core_reset_pin(1'b0);
+        fall_cycle = cycle;
+        repeat (lead) clk_tick();
+        reg_reset_pin(1'b0);
+        second_fall = cycle;
+        repeat (low_cycles) clk_tick();
+        if (order == ORDER_REG_FIRST) reg_reset_pin(1'b1);
+        else core_reset_pin(1'b1);
+        first_rise = cycle;
+        repeat (gap - 1) clk_tick();
+        if (order == ORDER_REG_FIRST) begin
+          core_reset_pin(1'b1);
+          second_rise = cycle;
+        end else begin
+          reg_reset_pin(1'b1);
+          second_rise = cycle;
+          wait_reg_release();
+        end
+      end
+    endcase
+
+    // the write, raised at the first reg_clk edge the port can take it
+    if (order inside {ORDER_REG_FIRST, ORDER_CORE_ALONE}) reg_tick();
+    if (reg_in_reset) fail("register port still in reset at the first write");
+    request_cycle = cycle;
+    reg_access(1'b1, address, stim_mem[index][31:0], 1'b1, ignored, done);
+    if (!done) fail($sformatf("first write of %08h to address %02h after the reset was abandoned", stim_mem[index][31:0], address));
+    ack_cycle = cycle;
+    $display("%s, %s: resets fall %0d apart, rise %0d and %0d cycles after the first fall, %s write acknowledged %0d clk cycles after its request",
+             test_name, orders[order], second_fall < 0 ? 0 : second_fall - fall_cycle, first_rise - fall_cycle,
+             second_rise < 0 ? first_rise - fall_cycle : second_rise - fall_cycle, name, ack_cycle - request_cycle);
+
+    play(index + 1, last, 1'b0, 1'b0);
+    drain();
+    check_counters(1'b0, $sformatf("rows after a %s write behind a reset (%s)", name, orders[order]));
+  endtask
+
+  task automatic run_reset_both();
+    logic [5:0] addresses [2] = '{ADDR_MODE, ADDR_EPSILON};
+    full_reset();
+    load_case("first_write");
+
+    // register port released first, over release gaps and reg_clk phases
+    for (int gap = 8; gap <= 16; gap++)
+      for (int phase = 0; phase < 4; phase++)
+        foreach (addresses[k]) begin
+          reg_slip_ns = 0.3 + 1.23 * phase;
+          write_after_reset(ORDER_REG_FIRST, addresses[k], 10 + 7 * ((gap + phase) % 3), 40 + 7 * ((gap + k) % 3), gap);
+        end
+
+    // core released first, and each reset alone
+    // reg_rst_n changes just after a reg_clk edge, so the mirror's gap comes
+    // out one or two cycles longer than asked
+    for (int gap = 7; gap <= 13; gap += 3)
+      foreach (addresses[k]) begin
+        reg_slip_ns = 0.7 + 0.9 * gap;
+        write_after_reset(ORDER_CORE_FIRST, addresses[k], 26 - gap, 56 - gap, gap);
+      end
+    for (int phase = 0; phase < 2; phase++)
+      foreach (addresses[k]) begin
+        reg_slip_ns = 0.5 + 2.1 * phase;
+        write_after_reset(ORDER_CORE_ALONE, addresses[k], 0, 40 + 20 * phase, 0);
+        write_after_reset(ORDER_REG_ALONE, addresses[k], 0, 40 + 20 * phase, 0);
+      end
+  endtask
+
+  // a MODE write that clears enable, a header offered inside its window, then MODE written back
+  task automatic mode_edge_row(input int r, input logic [2:0] from, input logic [2:0] to, input logic [2:0] back, input int offset);
+    bit offered;
+    int request_cycle;
+    int ack_cycle;
+    if (reg_file.mode != from) reg_write_check(ADDR_MODE, {29'h0, from});
+    repeat (3) reg_tick();
+    offered = 1'b0;
+    fork
+      begin
+        reg_write_check(ADDR_MODE, {29'h0, to});
+        ack_cycle = cycle;
+        wait (offered);
+        reg_write_check(ADDR_MODE, {29'h0, back});
+      end
+      begin
+        wait (reg_req === 1'b1);
+        request_cycle = cycle;
+        repeat (offset) clk_tick();
+        offered = 1'b1;
+        play(row_header[r], row_header[r] + 1 + row_beats[r], 1'b0, 1'b1);
+      end
+    join
+    $display("%s: MODE %0h to %0h and back to %0h, acknowledged %0d clk cycles after reg_req, header offered at %0d and taken at %0d",
+             test_name, from, to, back, ack_cycle - request_cycle, offset, header_cycle - request_cycle);
+    drain();
+  endtask
+
+  task automatic run_mode_edge();
+    logic [2:0] modes [3][3] = '{'{3'h7, 3'h2, 3'h7}, '{3'h7, 3'h0, 3'h7}, '{3'h3, 3'h6, 3'h7}};
+    int r;
+    full_reset();
+    wait_in_ready();
+    load_case("short_rows");
+    r = 0;
+    while (row_op[r] != OP_SOFTMAX || row_beats[r] != 1) r++;
+    foreach (modes[m])
+      for (int offset = 6; offset <= 26; offset++)
+        for (int phase = 0; phase < 2; phase++) begin
+          reg_slip_ns = 0.4 + 2.3 * phase;
+          mode_edge_row(r, modes[m][0], modes[m][1], modes[m][2], offset);
+        end
+    check_counters(1'b0, "one-beat rows around MODE writes");
+  endtask
+
+  // eight full rows back to back in each sequence, at full rate
+  task automatic run_rate();
+    logic [31:0] id;
+    int interval;
+    int pairs;
+    int slow;
+    bit adjacent;
+    full_reset();
+    reg_read_value(ADDR_ID, id);
+    lanes = int'(id[7:0]);
+    $display("FIGURE lanes %0d", lanes);
+    if (id[31:8] != ID_PREFIX || !(lanes inside {2, 4, 8})) fail($sformatf("ID reads %08h", id));
+
+    // with eight lanes the input stream is full, so each header costs a cycle of its own
+    interval = ROW_LENGTH_MAX / lanes > ROW_LENGTH_MAX / 8 ? ROW_LENGTH_MAX / lanes : ROW_LENGTH_MAX / 8 + 1;
+
+    load_case("rate8");
+    steady_output = 1'b1;
+    steady_breaks = 0;
+    play(0, stim_end, 1'b0, 1'b0);
+    drain();
+    steady_output = 1'b0;
+    check_counters(1'b1, "rate8");
+
+    pairs = 0;
+    slow = -1;
+    for (int r = 1; r < case_rows; r++) begin
+      if (row_length[r] != ROW_LENGTH_MAX || row_length[r - 1] != ROW_LENGTH_MAX) continue;
+      adjacent = 1'b1;
+      for (int i = row_header[r - 1] + 1; i < row_header[r]; i++)
+        if (stim_mem[i][159:156] != KIND_BEAT) adjacent = 1'b0;
+      if (!adjacent) continue;
+      pairs++;
+      if (slow < 0 && row_end_cycle[r] - row_end_cycle[r - 1] != interval) slow = r;
+    end
+    if (pairs == 0)
+      fail("rate8 has no pair of back-to-back 2048-element rows");
+    else if (slow > 0)
+      fail($sformatf("rows %0d and %0d leave %0d cycles apart, required %0d (out_valid low on %0d cycles inside rows, first in %s)",
+                     slow - 1, slow, row_end_cycle[slow] - row_end_cycle[slow - 1], interval, steady_breaks, steady_first));
+    else if (steady_breaks > 0)
+      fail($sformatf("out_valid low on %0d cycles inside rows, first in %s", steady_breaks, steady_first));
+    else
+      $display("%0d pairs of back-to-back rows left %0d cycles apart", pairs, interval);
+  endtask
+
   task automatic run_regs();
     logic [31:0] id;
     logic [31:0] patterns [6];
@@ -1430,13 +1676,19 @@ module tynset_tb;
     else if (test_name == "stalls") run_stalls();
     else if (test_name == "core_reset") run_core_reset();
     else if (test_name == "reg_reset") run_reg_reset();
-    else if (test_name == "regs") run_regs();
+    else if (test_name == "reset_both") run_reset_both();
+    else if (test_name == "regs") begin
+      run_regs();
+      run_mode_edge();
+    end
+    else if (test_name == "mode_edge") run_mode_edge();
+    else if (test_name == "rate8") run_rate();
     else if (test_name == "workload") run_workload();
     else fail($sformatf("unknown test %s", test_name));
 
     if (verdicts_seen > 0) $display("FIGURE verdict_cycles %0d", verdict_delay_max);
     $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
