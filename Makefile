@@ -21,6 +21,12 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
+# full-rate rows at eight lanes, a size that sign-off does not build
+.PHONY: bench-lanes8
+
+bench-lanes8:
+	bash tb/bench_lanes.sh 8 rate8
+
 # four-state simulation after reset
 .PHONY: fourstate fourstate-selftest
 
