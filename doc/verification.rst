@@ -54,6 +54,14 @@ run.
    * - ``workload``
      - ten back-to-back 2,048-element softmax rows and four
        layer-normalization rows
+   * - ``first_write``
+     - a write of MODE = 3 and one of EPSILON = 0x432C, each followed by
+       gamma and beta rows, a 6-element layer-normalization row and a
+       16-element softmax row
+   * - ``rate8``
+     - written for ``LANES = 8``, eight back-to-back 2,048-element softmax
+       rows, eight layer-normalization rows and eight rows of both modes
+       in turn
 
 Testbench runs
 --------------
@@ -62,8 +70,11 @@ Every run checks each output beat, each verdict and its timing, and the
 counters at the end. In every run the testbench also asserts that no
 handshake completes while its domain is in reset, that no ``out_valid`` or
 ``fault_valid`` appears between reset and the first row, that ``out_data``
-and ``out_last`` hold while stalled, and that ``scan_out`` stays low. A
-watchdog ends a run that stops making progress.
+and ``out_last`` hold while stalled, and that ``scan_out`` stays low. It
+also asserts that no header transfers unless MODE.enable is set in the
+configuration last acknowledged or in the one being written, and it judges
+a row accepted during a write only by a configuration that has
+MODE.enable set. A watchdog ends a run that stops making progress.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +103,29 @@ watchdog ends a run that stops making progress.
    * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle
        after it, and both resets low with ``rst_n`` released first
+   * - ``reset_both``
+     - the first-write case behind both resets, with ``reg_rst_n``
+       released 8 to 16 ``clk`` cycles before ``rst_n`` at four
+       ``reg_clk`` phases and in the mirror order, and behind each reset
+       alone, with the write in the first ``reg_clk`` cycle it can take
    * - ``regs``
-     - register map, reset values, back-to-back accesses
+     - register map, reset values, back-to-back accesses, then the
+       ``mode_edge`` sweep
+   * - ``mode_edge``
+     - a one-beat softmax header offered 6 to 26 ``clk`` cycles after a
+       write of MODE = 2 or 0 over MODE = 7, or of 6 over 3, with MODE = 7
+       written back while it waits
    * - ``workload``
      - full-rate rows, ``FIGURE row_cycles``, ``FIGURE lanes`` and
        ``FIGURE verdict_cycles``
+   * - ``rate8``
+     - the ``rate8`` case at full rate, every last beat 257 cycles after
+       the one before and ``out_valid`` high through each row
+
+Sign-off takes at most twelve runs, so ``mode_edge`` runs inside ``regs``.
+Sign-off also builds the design at its own ``LANES``, so ``rate8`` runs
+only under ``make bench-lanes8``, which builds the bench in Verilator with
+``LANES = 8`` and prints a pass or a failure.
 
 Workload figures
 ----------------
