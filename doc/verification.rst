@@ -285,7 +285,7 @@ their check since the last core reset, because the counters have no other
 source and no register presets them (Tynset-NLU interface, section
 Registers). A row takes at least two input beats, and back-to-back one-beat
 rows leave every 17 cycles, so such a run needs about 4.5 million ``clk``
-cycles. That is about 21 times the 209,815 cycles of all eleven runs
+cycles. That is about 16 times the 280,793 cycles of all twelve runs
 together, which gate simulation repeats eight times. The mutant is left as
 a survivor, within the margin of the bars.
 
