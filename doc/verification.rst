@@ -127,6 +127,18 @@ Sign-off also builds the design at its own ``LANES``, so ``rate8`` runs
 only under ``make bench-lanes8``, which builds the bench in Verilator with
 ``LANES = 8`` and prints a pass or a failure.
 
+Clock ratios
+------------
+
+Sign-off runs the bench with ``clk`` at 1.111 ns against the bench's 5 ns
+``reg_clk``. The same bench build (``make function`` on commit
+``f009ea3``) was also run at ``+period_ns=5.95`` and ``+period_ns=0.2778``,
+which put ``reg_clk`` at 1.19 and 1/18 times the frequency of ``clk``. Every
+run passed at both, except ``reset_both`` at 1/18, which stops at its own
+check that the register port is out of reset at the first write, because
+its gaps between the reset pins are counted in ``clk`` cycles and are
+shorter there than the register side's synchronizer.
+
 Workload figures
 ----------------
 
@@ -243,9 +255,10 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
 draw depends only on the text of each expression, so every run on the
-frozen RTL draws the same 50. With the bench as it stands, ``signoff run
+same RTL draws the same 50. With the bench as it stands, ``signoff run
 signoff/tynset.toml --only bench,coverage,mutants`` catches 27 of the 30 and
-18 of the 20, against bars of 26 and 14, and proves mutant 108 equivalent.
+18 of the 20, against bars of 26 and 14, and proves mutant 109 (a reset
+value of ``u_ingress.hold_written``) equivalent.
 Five mutants survive. Four of them change no port after a reset, and the
 fifth is a fault that only a run of 2^18 failed rows can show.
 
@@ -265,10 +278,10 @@ fifth is a fault that only a run of 2^18 failed rows can show.
    * - 21
      - ``u_scalar.magnitude2[6]`` stuck at 0
      - equivalent
-   * - 105
+   * - 106
      - ``stats_valid`` of lane 1 inverted
      - equivalent
-   * - 106
+   * - 107
      - ``queue_layernorm[read_slot]`` stuck at 1 in
        ``u_sequencer.param_read``
      - equivalent
