@@ -202,9 +202,20 @@ Runs
      - 0
      - 13,609
      - ``run16.rst``
+   * - run17
+     - ``74d791b``
+     - 2
+     - GDS, ECO, sign-off (``make signoff`` from a clean checkout, RTL repaired after the freeze): SIGNOFF PASS, 28 checks; clock report (trunk and branch shares) and rule check (5 trunk pieces) fail
+     - +20.2
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 13,423
+     - ``run17.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's and run16's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's, run16's and run17's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.
