@@ -52,6 +52,8 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/scan.tcl
 # design anyway, and without wires the sizing had little to go on.
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# die of the frozen RTL, in um
+export OUTLINE_FROZEN = 95.094 380.430
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5

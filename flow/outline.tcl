@@ -41,6 +41,14 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set core_height [expr {round(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# The outline was frozen with the RTL, so a later RTL change moves the
+# utilization and not the die that chip integration has placed.
+if {[info exists ::env(OUTLINE_FROZEN)]} {
+  lassign $::env(OUTLINE_FROZEN) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
