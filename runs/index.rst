@@ -213,9 +213,20 @@ Runs
      - 0
      - 13,423
      - ``run17.rst``
+   * - run18
+     - ``09def35`` (run17's RTL and flow, die held at the freeze outline)
+     - 2
+     - GDS, ECO, sign-off (``make signoff`` from a clean checkout): SIGNOFF PASS, 28 checks; floorplan check fails on 51.42% starting utilization, so the outline change was not taken; clock report (trunk) and rule check (3 trunk pieces) fail
+     - +32.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 13,421
+     - ``run18.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's, run16's and run17's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's, run16's, run17's and run18's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.

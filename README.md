@@ -55,7 +55,7 @@ Release 1.0 (tag `v1.0`) is the database of run6 (`runs/run6.rst`, commit
 | verdict after the last beat | at most 7 cycles | 4 cycles | met (bench) |
 | cells | about 48,000 as placed (an estimate) | 100,964 as placed | missed, listed |
 | starting utilization | 52% | 52.02% | met |
-| outline | 1:4, die at most 36,200 um2 | 94.554 x 378.270 um (4.0006), 35,767 um2; the RTL freeze's outline was 95.094 x 380.430 um | met; the die follows the repaired RTL's area (see Closed and open) |
+| outline | 1:4, die at most 36,200 um2, fixed at RTL freeze | 94.554 x 378.270 um (4.0006), 35,767 um2, against the freeze's 95.094 x 380.430 um | ratio and area met; moved with the repaired RTL, listed |
 | SLVT share | at most 28% | 9.3% (9,432 of 100,964) | met |
 | scan shift of every chain | no mismatch | 8 chains, 0 mismatches | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean `make signoff` | met |
@@ -102,11 +102,13 @@ Open, each in `signoff/pending` with its figure:
   allowance for pieces near a pin, which is weaker than the requirement;
   this target is missed.
 - The block has about twice the cells that the requirements estimated.
-
-Also open: the flow derives the die from each synthesis at 52% starting
-utilization, so the repaired RTL, which synthesizes to less area, gave
-run17 a die of 94.554 x 378.270 um, not the 95.094 x 380.430 um of the RTL
-freeze that the integration notes and the views describe.
+- The die has moved since the RTL freeze. The flow sizes it from each
+  synthesis at 52% starting utilization, so the repaired RTL, which
+  synthesizes to less area, gave run17 a die of 94.554 x 378.270 um, not
+  the freeze's 95.094 x 380.430 um. run18 (`runs/run18.rst`) held the
+  freeze die and passed sign-off (SIGNOFF PASS, setup +32.1 ps), but its
+  starting utilization of 51.42% fails the floorplan check, so the flow
+  keeps 52% and this item stays listed.
 
 Known weaknesses that fail no check: the grid's M6 and M7 via-stack pads
 stand 52 to 63 nm from a reserved track's wire, against 72 nm in the
