@@ -84,7 +84,8 @@ max = 0
 figure = "bench_max_verdict_cycles"
 max = 7
 
-# outline at 52% starting utilization, fixed at RTL freeze (95.094 x 380.430 um)
+# outline at 52% starting utilization, sized from the synthesized area; the area
+# of the RTL freeze's die (95.094 x 380.430 um) bounds it after later RTL repairs
 [[goal]]
 figure = "die_area_um2"
 max = 36200
