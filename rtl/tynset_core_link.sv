@@ -28,7 +28,11 @@ module tynset_core_link (
   logic cfg_pull_q;
   logic stat_ack_q;
   logic config_ready_q;
+  logic [1:0] settle_q;
+  logic settled;
+  logic armed_q;
   logic apply;
+  logic discard;
   logic sample;
 
   core_config_t config_q;
@@ -60,17 +64,35 @@ module tynset_core_link (
     .q(stat_req_seen)
   );
 
+  // synchronizers refilled after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_q[1];
+
   // configuration handshake
-  assign apply = cfg_req_seen & ~cfg_ack_q & ~reg_reset_seen;
+  // A request already high at the first settled sample may be a push from before this reset, with
+  // values older than a write that the register side has since acknowledged. It is acknowledged
+  // without being applied, and only a request seen to rise afterwards is applied.
+  assign apply = settled & armed_q & cfg_req_seen & ~cfg_ack_q & ~reg_reset_seen;
+  assign discard = settled & ~armed_q & cfg_req_seen & ~cfg_ack_q & ~reg_reset_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      armed_q <= 1'b0;
       cfg_ack_q <= 1'b0;
       cfg_pull_q <= 1'b0;
       config_ready_q <= 1'b0;
       config_q <= CONFIG_RESET;
     end else begin
-      if (apply) begin
+      armed_q <= armed_q | (settled & ~cfg_req_seen);
+
+      if (apply | discard) begin
         cfg_ack_q <= 1'b1;
       end else if (~cfg_req_seen | reg_reset_seen) begin
         cfg_ack_q <= 1'b0;

@@ -272,10 +272,10 @@ module tynset_regs #(
 
       case (access_state)
         ACCESS_IDLE: begin
-          // with the core in reset a write completes at once, because the core pulls the registers as it leaves reset
+          // a status read with the core in reset is answered at once from the reset values
           if (start_access) begin
             if (write_q) begin
-              if (config_address & ~core_reset_seen) begin
+              if (config_address) begin
                 access_state <= ACCESS_CONFIG;
               end else begin
                 reg_ack_q <= 1'b1;
@@ -290,8 +290,10 @@ module tynset_regs #(
           end
         end
 
+        // The view of the core's reset lags it by two edges, and a short core reset can be over and a
+        // stale push applied before it shows, so only a push that started after the update completes a write.
         ACCESS_CONFIG: begin
-          if ((push_done & write_carried_q) | core_reset_seen) begin
+          if (push_done & write_carried_q) begin
             reg_ack_q <= 1'b1;
             access_state <= ACCESS_ACK;
           end
