@@ -93,6 +93,10 @@ and a ``reg_req`` still high after a transfer starts the next access. Its
 ports have 2.5 ns of input and output delay. A write
 reaches the core through a handshake crossing and applies to every row
 header accepted after it, as the interface's register map describes.
+A write to MODE, EPSILON or a tolerance made while ``rst_n`` holds the core
+in reset is acknowledged only after the core has left reset, so a boot
+sequence must release ``rst_n`` before it waits on such a write. Reads are
+answered while the core is in reset.
 
 Fault output
 ------------

@@ -295,12 +295,11 @@ such a read completes without a transfer, with STATUS reading 0x1 and the
 counters zero.
 
 A write to MODE, EPSILON or a tolerance updates the register and requests a
-configuration transfer, and ``reg_ack`` follows only once the core has
-applied the new values. Every header accepted after the edge of the write's
-transfer therefore uses them. While the register side sees the core in
-reset, such a write is acknowledged at once, because the core takes the
-register values by its own transfer as it leaves reset, before it accepts a
-header. A header's configuration is the one in force at the edge at which
+configuration transfer, and ``reg_ack`` follows only once a transfer that
+started after the update has completed. Every header accepted after the
+edge of the write's transfer therefore uses the new values. While the core
+is in reset such a write waits, and it completes once the core has left
+reset and taken that transfer. A header's configuration is the one in force at the edge at which
 the header transfers on the input stream, even if the header then waits in
 the block. A header accepted while the write is pending
 (``reg_req`` high, before ``reg_ack``) may use either the old or the new
@@ -322,6 +321,11 @@ Requests that meet
    * - a row-buffer write and a pass-two read on one macro pair
      - the read goes first and the write waits one cycle, with no visible
        effect at the ports
+   * - a configuration write, and a core reset
+     - the write completes only after a transfer that started after the
+       register update, and every header accepted after its ``reg_ack``
+       uses the new values, whether the reset comes before, during or
+       after the write
    * - a status read, and a core reset
      - the read completes either from a complete transfer, with values
        sampled after the request, or with STATUS reading 0x1 and counters
@@ -346,7 +350,9 @@ its clock, and both clocks must run during reset.
        reset values. ``in_ready``, ``out_valid`` and ``fault_valid`` are
        low from the second edge after the pin falls. After release the core
        requests a configuration transfer, which carries the register values,
-       and ``in_ready`` stays low until it has completed. The registers keep
+       and ``in_ready`` stays low until it has completed. A transfer already
+       in flight when the core leaves reset is acknowledged without being
+       applied, and a further one follows. The registers keep
        their values. Gamma and beta keep their values, except the channels
        of a parameter row that the reset cuts short, which are undefined.
    * - ``reg_rst_n`` alone
