@@ -594,6 +594,19 @@ def first_write_case(case):
         case.write(address, default)
     assert row["result"]["outputs"][0] != layernorm_row(values, [0x3F80] * 6, [0x0000] * 6, DEFAULT_EPSILON, LANES)["outputs"][0]
 
+    # short rows under a large epsilon, each with an output that the epsilon before it or the default would change
+    case.write(ADDR_EPSILON, 0x431A)
+    case.load_parameters(17)
+    case.write(ADDR_EPSILON, 0x4344)
+    for _ in range(8):
+        values = case.uniform(2 + case.integer(16), -4.0, 4.0)
+        row = case.row(LAYERNORM, values, fault=False)
+        gamma = case.model.gamma[: len(values)]
+        beta = case.model.beta[: len(values)]
+        for epsilon in (0x431A, DEFAULT_EPSILON):
+            assert row["result"]["outputs"] != layernorm_row(values, gamma, beta, epsilon, LANES)["outputs"]
+    case.write(ADDR_EPSILON, DEFAULT_EPSILON)
+
 
 def rate8_case(case):
     case.read(ADDR_ID, 0x544E0108)

@@ -1351,9 +1351,9 @@ module tynset_tb;
   localparam int ORDER_CORE_ALONE = 2;
   localparam int ORDER_REG_ALONE = 3;
 
-  task automatic find_write(input logic [5:0] address, output int index, output int last);
+  task automatic find_write(input logic [5:0] address, input int from, output int index, output int last);
     index = -1;
-    for (int i = 0; i < stim_end && index < 0; i++)
+    for (int i = from; i < stim_end && index < 0; i++)
       if (stim_mem[i][159:156] == KIND_WRITE && stim_mem[i][133:128] == address) index = i;
     if (index < 0) fail($sformatf("case %s has no write to address %02h", case_name, address));
     last = index + 1;
@@ -1375,7 +1375,7 @@ module tynset_tb;
     string name;
 
     name = address == ADDR_MODE ? "MODE" : "EPSILON";
-    find_write(address, index, last);
+    find_write(address, 0, index, last);
     if (reg_file.mode != CONFIG_RESET.mode) reg_write_check(ADDR_MODE, register_value(CONFIG_RESET, ADDR_MODE));
     if (reg_file.epsilon != CONFIG_RESET.epsilon) reg_write_check(ADDR_EPSILON, register_value(CONFIG_RESET, ADDR_EPSILON));
     repeat (3) reg_tick();
@@ -1437,6 +1437,131 @@ module tynset_tb;
     check_counters(1'b0, $sformatf("rows after a %s write behind a reset (%s)", name, orders[order]));
   endtask
 
+  // a short core reset behind a first core reset or a register reset, with an
+  // epsilon write raised moment cycles after it falls
+  localparam int SHAPE_CORE_TWICE = 0;
+  localparam int SHAPE_REG_THEN_CORE = 1;
+
+  int short_old_index;
+  int short_new_index;
+  int short_first_row;
+  int short_ack_min = 1 << 30;
+  int short_ack_max = 0;
+  int short_take_min = 1 << 30;
+  int short_take_max = 0;
+
+  task automatic write_around_short_reset(input int shape, input int lead, input int pulse, input int moment, input int pair);
+    logic [31:0] old_epsilon;
+    logic [31:0] new_epsilon;
+    int request_cycle;
+    int ack_cycle;
+    int accepted_before;
+    int r;
+    logic [31:0] ignored;
+    bit done;
+
+    old_epsilon = stim_mem[short_old_index][31:0];
+    new_epsilon = stim_mem[short_new_index][31:0];
+    if (shape == SHAPE_CORE_TWICE && reg_file.epsilon != old_epsilon[15:0]) reg_write_check(ADDR_EPSILON, old_epsilon);
+    repeat (3) reg_tick();
+
+    // first reset, then lead cycles with rst_n high
+    if (shape == SHAPE_CORE_TWICE) begin
+      core_reset_pin(1'b0);
+      repeat (19) clk_tick();
+      core_reset_pin(1'b1);
+      repeat (lead) clk_tick();
+    end else begin
+      reg_reset_pin(1'b0);
+      repeat (5) reg_tick();
+      reg_reset_pin(1'b1);
+      wait_reg_release();
+      repeat (lead) clk_tick();
+    end
+
+    // short core reset and the write
+    fork
+      begin
+        core_reset_pin(1'b0);
+        repeat (pulse - 1) clk_tick();
+        core_reset_pin(1'b1);
+      end
+      begin
+        wait (!rst_n);
+        repeat (moment) clk_tick();
+        fork
+          begin
+            wait (reg_req === 1'b1);
+            request_cycle = cycle;
+          end
+        join_none
+        reg_access(1'b1, ADDR_EPSILON, new_epsilon, 1'b0, ignored, done);
+        if (!done) fail($sformatf("write of EPSILON %04h around a short core reset was abandoned", new_epsilon[15:0]));
+        ack_cycle = cycle;
+      end
+    join
+
+    // A transfer left over from before the reset would be applied for only
+    // about 8 ns, until the one of the write follows, so the rows are offered
+    // at the acknowledge and not after a replay of gamma and beta.
+    r = short_first_row + pair;
+    accepted_before = beats_accepted;
+    fork
+      play(row_header[r], row_header[r + 1] + 1 + row_beats[r + 1], 1'b0, 1'b0);
+    join_none
+    wait (beats_accepted != accepted_before);
+    if (cycle - ack_cycle < short_take_min) short_take_min = cycle - ack_cycle;
+    if (cycle - ack_cycle > short_take_max) short_take_max = cycle - ack_cycle;
+    if (ack_cycle - request_cycle < short_ack_min) short_ack_min = ack_cycle - request_cycle;
+    if (ack_cycle - request_cycle > short_ack_max) short_ack_max = ack_cycle - request_cycle;
+    wait (!stream_running);
+    drain();
+  endtask
+
+  task automatic short_reset_summary(input string what);
+    $display("%s, %s: %0d EPSILON writes acknowledged %0d to %0d clk cycles after the request, first header taken %0d to %0d cycles after reg_ack",
+             test_name, what, 9 * 18, short_ack_min, short_ack_max, short_take_min, short_take_max);
+    short_ack_min = 1 << 30;
+    short_ack_max = 0;
+    short_take_min = 1 << 30;
+    short_take_max = 0;
+  endtask
+
+  task automatic run_short_resets();
+    int index;
+    int last;
+
+    // segment of a large epsilon behind a smaller one, with gamma and beta
+    // loaded once ahead of it because a core reset keeps them
+    find_write(ADDR_EPSILON, 0, index, last);
+    find_write(ADDR_EPSILON, last + 1, short_old_index, short_new_index);
+    find_write(ADDR_EPSILON, short_new_index, short_new_index, last);
+    short_first_row = stim_row[short_new_index + 1];
+    if (short_first_row < 0 || stim_row[last - 1] != short_first_row + 7)
+      fail($sformatf("case %s has no eight rows behind the write at word %0d", case_name, short_new_index));
+    if (reg_file.mode != CONFIG_RESET.mode) reg_write_check(ADDR_MODE, register_value(CONFIG_RESET, ADDR_MODE));
+    play(short_old_index, short_new_index, 1'b0, 1'b0);
+    drain();
+
+    // two core resets, rst_n high for 1 to 40 cycles between them
+    for (int pulse = 4; pulse <= 12; pulse++)
+      for (int moment = 0; moment < 18; moment++) begin
+        reg_slip_ns = 0.3 + 1.23 * ((pulse + moment) % 3);
+        write_around_short_reset(SHAPE_CORE_TWICE, (5 * pulse + 7 * moment) % 40, pulse, moment, (pulse + moment) % 7);
+      end
+    check_counters(1'b0, "short rows behind two core resets");
+    short_reset_summary("two core resets");
+
+    // register reset, then a core reset 0 to 15 cycles after the port leaves it
+    for (int pulse = 4; pulse <= 12; pulse++)
+      for (int moment = 0; moment < 18; moment++) begin
+        reg_slip_ns = 0.3 + 1.23 * ((pulse + moment) % 3);
+        write_around_short_reset(SHAPE_REG_THEN_CORE, (3 * pulse + 5 * moment) % 16, pulse, moment, (pulse + moment) % 7);
+      end
+    check_counters(1'b0, "short rows behind a register reset and a core reset");
+    short_reset_summary("register reset then core reset");
+  endtask
+
   task automatic run_reset_both();
     logic [5:0] addresses [2] = '{ADDR_MODE, ADDR_EPSILON};
     full_reset();
@@ -1464,6 +1589,8 @@ module tynset_tb;
         write_after_reset(ORDER_CORE_ALONE, addresses[k], 0, 40 + 20 * phase, 0);
         write_after_reset(ORDER_REG_ALONE, addresses[k], 0, 40 + 20 * phase, 0);
       end
+
+    run_short_resets();
   endtask
 
   // a MODE write that clears enable, a header offered inside its window, then MODE written back
