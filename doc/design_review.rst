@@ -152,8 +152,9 @@ First review
    * - R19
      - A header right after a write may see either configuration.
      - minor
-     - A write is acknowledged only once the core has applied it, so every
-       header accepted after the write's transfer uses it.
+     - A write is acknowledged only once a transfer that started after it
+       has completed, so every header accepted after the write's transfer
+       uses it.
      - ``config`` (a header right after a write).
 
 Second review
@@ -208,3 +209,16 @@ Second review
      - serious
      - The register side sends a configuration after its own reset ends.
      - ``reg_reset`` (both resets low, ``rst_n`` released first).
+   * - S6
+     - A core reset of four ``clk`` cycles while a configuration transfer
+       is in flight: the register side sees the reset two ``reg_clk`` edges
+       late and acknowledges a write on that view, while the core has
+       already left reset and applied the older values of the transfer, so
+       headers after the acknowledge use them.
+     - serious
+     - A write completes only on a transfer that started after the
+       register update, and waits while the core is in reset. After its
+       reset the core acknowledges a request already high without applying
+       it and applies only one that it sees rise.
+     - ``reset_both`` (short core resets with a write raised during and
+       after them).
