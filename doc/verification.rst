@@ -57,7 +57,10 @@ run.
    * - ``first_write``
      - a write of MODE = 3 and one of EPSILON = 0x432C, each followed by
        gamma and beta rows, a 6-element layer-normalization row and a
-       16-element softmax row
+       16-element softmax row, then EPSILON = 0x431A, 17-element gamma and
+       beta rows, EPSILON = 0x4344 and eight layer-normalization rows of 2
+       to 17 elements between -4 and 4, each of which 0x431A or 0x3728
+       would change
    * - ``rate8``
      - written for ``LANES = 8``, eight back-to-back 2,048-element softmax
        rows, eight layer-normalization rows and eight rows of both modes
@@ -107,7 +110,13 @@ MODE.enable set. A watchdog ends a run that stops making progress.
      - the first-write case behind both resets, with ``reg_rst_n``
        released 8 to 16 ``clk`` cycles before ``rst_n`` at four
        ``reg_clk`` phases and in the mirror order, and behind each reset
-       alone, with the write in the first ``reg_clk`` cycle it can take
+       alone, with the write in the first ``reg_clk`` cycle it can take.
+       Then EPSILON = 0x4344 written 0 to 17 ``clk`` cycles after a short
+       core reset of 4 to 12 cycles falls (every pair), the short reset
+       coming 1 to 40 cycles after a 20-cycle core reset or 0 to 15 cycles
+       after a register reset alone, with two of the eight rows offered
+       as ``reg_ack`` is seen, so the first header transfers two or three
+       cycles after it
    * - ``regs``
      - register map, reset values, back-to-back accesses, then the
        ``mode_edge`` sweep

@@ -115,12 +115,8 @@ stand 52 to 63 nm from a reserved track's wire, against 72 nm in the
 technology LEF's table for wide metal (`doc/integration.rst`, Limits); the
 global router plans no route over the abstract; mutant 11 of the sign-off
 draw (bit 18 of the fault count) survives because no bench run fails 2^18
-rows (`doc/verification.rst`); `rate8` runs only under
-`make bench-lanes8`, since sign-off builds the design at its own `LANES`;
-and a configuration push in flight when `rst_n` falls can, by reasoning
-and not yet by a run, be applied by a core whose reset is too short for the
-register side to abandon the push, so that a write acknowledged while the
-register side sees that reset reaches headers only with the next push.
+rows (`doc/verification.rst`); and `rate8` runs only under
+`make bench-lanes8`, since sign-off builds the design at its own `LANES`.
 
 ## Layout of the repository
 
