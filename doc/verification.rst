@@ -141,12 +141,15 @@ Clock ratios
 
 Sign-off runs the bench with ``clk`` at 1.111 ns against the bench's 5 ns
 ``reg_clk``. The same bench build (``make function`` on commit
-``f009ea3``) was also run at ``+period_ns=5.95`` and ``+period_ns=0.2778``,
+``1b89908``) was also run at ``+period_ns=5.95`` and ``+period_ns=0.2778``,
 which put ``reg_clk`` at 1.19 and 1/18 times the frequency of ``clk``. Every
 run passed at both, except ``reset_both`` at 1/18, which stops at its own
 check that the register port is out of reset at the first write, because
 its gaps between the reset pins are counted in ``clk`` cycles and are
-shorter there than the register side's synchronizer.
+shorter there than the register side's synchronizer. That stop comes
+before the sweeps of a write around a short core reset. Run alone, in a
+copy of the bench that skips the earlier sweeps and has a longer watchdog
+(172,313 cycles, not kept in the repository), those sweeps passed at 1/18.
 
 Workload figures
 ----------------
@@ -307,7 +310,7 @@ their check since the last core reset, because the counters have no other
 source and no register presets them (Tynset-NLU interface, section
 Registers). A row takes at least two input beats, and back-to-back one-beat
 rows leave every 17 cycles, so such a run needs about 4.5 million ``clk``
-cycles. That is about 16 times the 280,793 cycles of all twelve runs
+cycles. That is about 13 times the 345,682 cycles of all twelve runs
 together, which gate simulation repeats eight times. The mutant is left as
 a survivor, within the margin of the bars.
 
