@@ -113,9 +113,9 @@ Open, each in `signoff/pending` with its figure:
 Known weaknesses that fail no check: the grid's M6 and M7 via-stack pads
 stand 52 to 63 nm from a reserved track's wire, against 72 nm in the
 technology LEF's table for wide metal (`doc/integration.rst`, Limits); the
-global router plans no route over the abstract; mutant 11 of the sign-off
-draw (bit 18 of the fault count) survives because no bench run fails 2^18
-rows (`doc/verification.rst`); and `rate8` runs only under
+global router plans no route over the abstract; no bench run fails 2^18
+rows, so bit 18 and above of the fault count are never set by the bench
+(`doc/verification.rst`); and `rate8` runs only under
 `make bench-lanes8`, since sign-off builds the design at its own `LANES`.
 
 ## Layout of the repository
