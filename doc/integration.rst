@@ -16,7 +16,7 @@ Placement
 
 The block is placed in its own orientation (R0), with its west edge against
 the matrix engine and its east edge against the activation buffer. The die
-is 94.554 x 378.270 um (run17), and its core keeps a margin of about 1.08 um inside
+is 94.554 x 378.270 um (run19), and its core keeps a margin of about 1.08 um inside
 every edge, so neighbours may abut the outline and no halo is needed. The
 input stream pins are on M6 on the west edge and the output stream pins on
 M6 on the east edge, both at the height of the hub. Every other pin is on

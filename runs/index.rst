@@ -224,9 +224,20 @@ Runs
      - 0
      - 13,421
      - ``run18.rst``
+   * - run19
+     - ``1bcaf9c`` (sign-off repeated at ``9c6aa0c``, bench only)
+     - 2
+     - GDS, ECO, sign-off (``make signoff`` from a clean checkout, register port repair): SIGNOFF PASS, 28 checks; clock report (trunk) and rule check (4 trunk pieces) fail
+     - +38.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,383
+     - ``run19.rst``
 
 Hold is with ideal clocks up to run1. run2's figures are the flow's own
-after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's, run16's, run17's and run18's are sign-off's,
+after global routing, with estimated wires. run3's, run5's, run6's, run7's, run12's, run15's, run16's, run17's, run18's and run19's are sign-off's,
 with extracted parasitics, and their areas count cells as placed without
 taps, fill and macros. Every setup figure is at the SS corner in
 functional mode with the specification's uncertainty and 5% derates.
