@@ -299,9 +299,9 @@ configuration transfer, and ``reg_ack`` follows only once a transfer that
 started after the update has completed. Every header accepted after the
 edge of the write's transfer therefore uses the new values. While the core
 is in reset such a write waits, and it completes once the core has left
-reset and taken that transfer. A header's configuration is the one in force at the edge at which
-the header transfers on the input stream, even if the header then waits in
-the block. A header accepted while the write is pending
+reset and taken that transfer. A header's configuration is the one in force
+at the edge at which the header transfers on the input stream, even if the
+header then waits in the block. A header accepted while the write is pending
 (``reg_req`` high, before ``reg_ack``) may use either the old or the new
 values, and the order is free.
 
