@@ -181,3 +181,27 @@ clock-to-output delay of ``out_valid`` at the smallest load is 529.4 ps in
 the SS model, 340.7 ps in the FF model and 406.8 ps in the TT model, so
 the fast model carries fast delays. The views are built in
 ``build/views`` and are not committed.
+
+Not checked
+-----------
+
+The core link's part of commit ``1bcaf9c`` (a request already high after
+the core's reset is acknowledged without being applied) has no bench run
+that fails without it. The bench of commit ``dcc202d``, built with the
+core link of ``3208ae9`` and the register side of ``1bcaf9c``, passes all
+twelve runs at ``+period_ns`` 1.111 and 5.95, and ``reset_both``,
+``core_reset``, ``reg_reset``, ``config`` and ``regs`` at 1.6 to 3.0 ns in
+steps of 0.1 ns (the mended RTL passes the same runs). At 0.2778 only
+``reset_both`` stops, at its own precondition. The message of commit
+``1bcaf9c`` gives, as the reason for that part, an abandoned transfer
+applied after a short core reset whose acknowledge is seen only after the
+next transfer has started. A count of edges made afterwards finds no such
+case within the interface's limits. A core reset of four cycles ends
+before the register side abandons the transfer only if ``reg_clk`` is
+slower than half of ``clk``, and the late acknowledge then rises within two
+``clk`` cycles of the abandon, before the register side's next two edges,
+so it holds off the next transfer instead of completing it. The part stays
+in the layout as a guard that the first configuration applied after a core
+reset was requested after it, and the missing failing run is listed in the
+README.
+
