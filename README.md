@@ -114,8 +114,11 @@ stand 52 to 63 nm from a reserved track's wire, against 72 nm in the
 technology LEF's table for wide metal (`doc/integration.rst`, Limits); the
 global router plans no route over the abstract; no bench run fails 2^18
 rows, so bit 18 and above of the fault count are never set by the bench
-(`doc/verification.rst`); and `rate8` runs only under
-`make bench-lanes8`, since sign-off builds the design at its own `LANES`.
+(`doc/verification.rst`); `rate8` runs only under `make bench-lanes8`,
+since sign-off builds the design at its own `LANES`; and no bench run fails
+without the core's acknowledgement, without applying, of a configuration
+request already high after its reset, which commit `1bcaf9c` added beside
+the register side's repair (`runs/run19.rst`, Not checked).
 
 ## Layout of the repository
 
